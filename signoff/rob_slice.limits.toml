@@ -1,0 +1,29 @@
+# rob_slice: one slot slice of the reorder buffer, hardened and placed eight times
+
+kind = "block"
+kit = "asap7"
+cells = 70000
+
+[timing]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 6.0
