@@ -150,9 +150,9 @@ reset                                           then acknowledged
 core reset during a request, before             the request is performed after the reset ends;
 ``reg_ack``                                     a write to ``THROTTLE`` performed before the reset
                                                 is cleared by it
-core reset while ``reg_ack`` is high            ``reg_ack`` falls while the core domain is in reset;
-                                                the handshake ends when the requester lowers
-                                                ``reg_req``
+core reset while ``reg_ack`` is high            ``reg_ack`` falls within 4 reg_clk cycles of
+                                                ``rst_n`` falling; the handshake ends when the
+                                                requester lowers ``reg_req``
 reg_clk reset at any point                      ``reg_ack`` low; the request is forgotten; a write
                                                 not yet performed is not performed
 request in the first cycle after either reset   performed normally

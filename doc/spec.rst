@@ -75,13 +75,13 @@ unit                function
 The ports of ``rob`` are listed below. Every input is registered in a
 strip beside its pins before it is used, and every output comes from a
 register. Budgets are the external share of the period, counted from
-the mean clock arrival at the port registers.
+the mean clock arrival at the port registers. In the shift mode ``clk``
+carries scan_clk and ``reg_clk`` carries scan_reg_clk.
 
 ===================== ===== ======= =========== ======== ==========================
 port                  dir   width   clock       budget   edge
 ===================== ===== ======= =========== ======== ==========================
-``clk``               in    1       core_clk,            west
-                                    scan_clk
+``clk``               in    1       core_clk             west
 ``rst_n``             in    1       async                west
 ``alloc_valid``       in    1       core_clk    45%      west, north half
 ``alloc_data``        in    512     core_clk    45%      west, north half
@@ -95,8 +95,7 @@ port                  dir   width   clock       budget   edge
 ``commit_mapping``    out   176     core_clk    40%      north end of west leg
 ``flush_valid``       out   1       core_clk    45%      north end of west leg
 ``flush_redirect``    out   80      core_clk    45%      north end of west leg
-``reg_clk``           in    1       reg_clk,             west, south half
-                                    scan_reg_clk
+``reg_clk``           in    1       reg_clk              west, south half
 ``reg_rst_n``         in    1       async                west, south half
 ``reg_req``           in    1       reg_clk     40%      west, south half
 ``reg_write``         in    1       reg_clk     40%      west, south half
@@ -553,14 +552,14 @@ data qualified by the synchronized request.
 The clocks of the two modes are given below. Uncertainty is 30 ps for
 setup and 8 ps for hold in both modes.
 
-====== ================ ========== ========== =============================
-mode   clock            port       period     relation
-====== ================ ========== ========== =============================
-func   ``core_clk``     ``clk``    952 ps
-func   ``reg_clk``      ``reg_clk`` 5 ns      asynchronous to core_clk
-shift  ``scan_clk``     ``clk``    10 ns
-shift  ``scan_reg_clk`` ``reg_clk`` 10 ns     asynchronous to scan_clk
-====== ================ ========== ========== =============================
+====== ================ =========== ========== =============================
+mode   clock            port        period     relation
+====== ================ =========== ========== =============================
+func   ``core_clk``     ``clk``     952 ps
+func   ``reg_clk``      ``reg_clk`` 5 ns       asynchronous to core_clk
+shift  ``scan_clk``     ``clk``     10 ns
+shift  ``scan_reg_clk`` ``reg_clk`` 10 ns      asynchronous to scan_clk
+====== ================ =========== ========== =============================
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Each
 crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one

@@ -1,0 +1,54 @@
+{
+  "top": "rob",
+  "files": [
+    "rtl/rob_pkg.sv",
+    "rtl/rob_sync.sv",
+    "rtl/rob_clock_gate.sv",
+    "rtl/rob_sram_128x64.sv",
+    "rtl/rob_slot_status.sv",
+    "rtl/rob_fault_drain.sv",
+    "rtl/rob_window.sv",
+    "rtl/rob_slice.sv",
+    "rtl/rob_io.sv",
+    "rtl/rob_pointers.sv",
+    "rtl/rob_flush_mask.sv",
+    "rtl/rob_retire.sv",
+    "rtl/rob_regport.sv",
+    "rtl/rob.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rob_tb",
+    "files": ["tb/fakeregfile_128x64.sv", "model/rob_model.sv", "tb/rob_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stops",
+      "+test=reuse",
+      "+test=flush",
+      "+test=overflow",
+      "+test=regport",
+      "+test=collide",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rob_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rob/setup.tcl", "sdc": ["constraints/rob_func.sdc"]},
+  "goal": {"figure": "bench_retired_groups_per_kcycle", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": []}
+}

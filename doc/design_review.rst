@@ -1,0 +1,85 @@
+==========================================================
+ROB-G96 reorder buffer: design review
+==========================================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding
+below has a failing case that was worked through the plan. The table
+gives the fix now in the specification and the test or run that covers
+it. Rows R1 to R10 come from the review of the architecture, and rows
+S1 to S5 from a second review of the plan.
+
+==== ======== ========================================== ============================================ ==========================================
+id   severity failing case                               fix or reason for none                       covered by
+==== ======== ========================================== ============================================ ==========================================
+R1   high     A younger slot's fault reaches the window  A completion sets done and its stop kind in  bench run ``stops`` (faults in two slots
+              before an older slot's fault record, so    one edge. A record in the drain queue is     of the head group, the older last; three
+              the split lands on the younger slot and    taken into the window from the queue, so     records for one slot in one cycle) and
+              the older faulting slot commits.           no stop is seen without its record.          the assertion that no stopping micro-op
+                                                                                                      commits
+R2   high     A fault arrives 50 cycles after its group  Every record is forwarded into the window    bench run ``stops``, a fault at window
+              entered the window, and the redirect       entry of its group on arrival, and the       offsets 0, 1 and 2, cause and address
+              carries the previous occupant's cause.     macro wrapper forwards a same-edge write.    checked against the model
+R3   high     A group allocated into an empty ROB on a   Retire clears valid in every slice. The      bench run ``reuse`` at occupancies 0 to 3
+              later lap commits at once on the previous  allocation is forwarded into the window,     after reset and after a drain, with head
+              occupant's status.                         and the retire unit takes only entries the   at ``GROUPS-1``; mapping assertion on
+                                                         window marks valid.                          every commit. Other ``GROUPS`` values are
+                                                                                                      not yet run
+R4   medium   A stale record left in the drain queue by  Queue entries carry their group and are      bench run ``flush`` (flush with a full
+              a flush is written onto a reused index     killed by the flush mask and by retire.      queue, then allocation of the same
+              and causes a false split.                  The oldest records are kept on overflow.     indices) and run ``overflow``
+R5   medium   Groups accepted after a split decision     ``alloc_ready`` is a flop and is low from    bench run ``flush`` with allocation
+              reach the slices after the flush mask and  D+1. A group accepted in D is discarded.     offered every cycle around a split
+              one becomes the head.                      The hold-off counts from D.
+R6   medium   A core reset during a register read makes  ``reg_ack`` stays low while either domain    bench runs ``reset_core``, ``reset_reg``
+              a one-cycle acknowledge that the reg_clk   is in reset, a pending request is served     and ``reset_both``
+              side catches by chance, and the top leaves after the core reset, the read data
+              reset before the slices.                   register is not cleared by it, release
+                                                         waits for every slice's ``rst_done``, and
+                                                         every clock gate's enable holds the reset.
+R7   high     Window returns, completions, flush mask    The loop carries nine summary bits a slice,  top placement and global route with no
+              and commit data meet about 390 tracks at   retire fields leave a cycle after the        overflow, and the channel track counts
+              the inner corner.                          decision, and buses run on M7 over the       of the floorplan document
+                                                         columns and in the row channels.
+R8   high     The next-head loop leaves about 27 ps of   The loop budget of the specification,        placed timing of both levels with the
+              margin once skew is counted.               section 6.1, with summaries computed in the  loop's path reported by name; flat timing
+                                                         slice and 30 ps of local skew.               is not yet run
+R9   medium   Skew and insertion are not split between   The specification splits them 50, 50 and     flat clock report after the tree and after
+              the levels, so each passes alone and the   20 ps in reserve, with insertion ranges by   routing (not yet run)
+              flat design fails.                         level.
+R10  medium   Setting the group count after synthesis    No change. The parameter sets capacity       cell counts at the first synthesis with
+              was called logic added to reach a size.    within the accepted range only.              the chosen group count
+S1   high     A fault on a port without a record sets    Record-pending is the state of a record in   bench run ``stops`` (execution faults on
+              record-pending that nothing clears, and a  the drain queue, so only a queued record     ports 0 to 8) and run ``overflow``
+              dropped record does the same.              holds it. Ports 0 to 8 take their cause      (dropped records stop with refetch
+                                                         from the completion, and a dropped record    code 1)
+                                                         stops with a fixed refetch code.
+S2   high     A completion or record that lands in the   Forwarding also matches the entering entry,  bench run ``stops`` (fault at offset 2 in
+              cycle its group enters the window is       at the edge it is loaded, with forwarded     the cycle of entry) and run ``random``
+              missed by both the read and the window.    data taking priority over the macro read.
+S3   high     A record waiting behind three others in    Records are forwarded into the window on     figure ``fault_to_redirect_cycles`` from
+              the drain queue delays the split, and the  arrival and from the queue at entry, so no   run ``stops``, with the queue held full
+              redirect leaves 6 cycles after the group   split waits for the macro write.
+              reaches the head.
+S4   medium   The faulting address is stored but no      At each split the cause, slot, group and     bench run ``regport`` reading the fault
+              output delivers it.                        address are captured in the registers        registers after splits of each kind
+                                                         ``FAULT_INFO``, ``FAULT_LO`` and
+                                                         ``FAULT_HI``.
+S5   medium   The top's IR-drop analysis names no load   The top's analysis loads each slice with     sign-off of the top (not yet run)
+              for the eight slices, so it can pass while its own measured power, which contains its
+              the real mesh drop fails.                  two macros at 6 mW each, at its M6 supply
+                                                         pins, and the total is checked against all
+                                                         eight.
+==== ======== ========================================== ============================================ ==========================================
+
+2 Points checked and found sound
+================================
+
+The review also worked through the port widths (512, 190, 80 and 18
+bits), the pointer wrap and phase bits at 48, 96 and 120 groups, the
+flush range at full, the shift clocks, the port budgets against
+registered edges, the west-edge pin space for the late change and its
+2% instance limit. No fault was found there.
