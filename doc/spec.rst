@@ -348,19 +348,20 @@ These rules decide what a hit does.
 5.3 Window
 ----------
 
-The window holds the groups at offsets 0, 1 and 2 from the slice's head
-copy ``h``, which is the top's head registered once at the slice input.
-Each entry holds the group's valid, live, done, kind and 8-bit code,
-the 56-bit fault address, the mapping, the PC offset and the header
-share. The window base steps by one when ``h`` steps. Entries 0 and 1
-then take entries 1 and 2, and entry 2 takes the group at ``h+2``: its
-status from the status flops, its word from the payload macro, and its
-record from the fault macro.
+The slice registers the top's head once at its input, as ``h``. The
+window holds the groups at offsets 0, 1 and 2 from its base, which
+follows ``h`` one edge later, so the window that the top sees was
+selected by the top's head of two cycles before. Each entry holds the
+group's valid, live, done, kind and 8-bit code, the 56-bit fault
+address, the mapping, the PC offset and the header share. When the base
+steps, entries 0 and 1 take entries 1 and 2, and entry 2 takes the group
+at the new base plus 2: its status from the status flops, its word from
+the payload macro, and its record from the fault macro.
 
-The payload and fault macros are read every cycle at
-``(head + 2) mod GROUPS``, from the top's head before the slice
-register, so that the word of the group that enters at the next edge is
-on the macro outputs. Forwarding keeps every entry current. The sources
+The payload and fault macros are read at ``(head + 2) mod GROUPS``,
+from the top's head before the slice register, in each cycle in which
+``head`` differs from ``h``, so that the word of the group that enters
+at the next edge is on the macro outputs. Forwarding keeps every entry current. The sources
 are taken in the priority order below.
 
 1. An allocation written at this edge to the entry's group.
@@ -377,24 +378,47 @@ boundary. These nine bits are the slice's part of the next-head loop.
 5.4 Drain queue
 ---------------
 
-The drain queue has four entries of group index and record. It accepts
-up to three records a cycle and writes its oldest entry into the fault
-macro at that group's word in each cycle that it is not empty. An entry
-is killed when its group retires or its flush-mask bit is set. A record
-in the queue is the requirement's record-pending state. Because step 3
-of section 5.3 takes it from the queue, the retire unit never sees a
-stopping slot without its record, and never splits at or commits beyond
-a slot whose record is pending. The longest wait of a record for the
-macro is four cycles. No split waits for it.
+The drain queue has four entries of group index and record. A record
+that hits the slice at edge c+2 first lands in a register, so that its
+ranking starts from flops. The landed records are ranked in cycle c+2
+and the kept ones enter the queue at edge c+3. The rules below decide
+which records are kept, and the reference model follows them cycle by
+cycle.
+
+* The free entries in cycle c+2 are the empty entries plus the entry
+  written to the macro in that cycle. An entry killed in that cycle is
+  free from the next cycle.
+* The landed records compete oldest group first, with age counted from
+  ``h``. Records beyond the free count are dropped.
+* A record of a group that is cleared at edge c+3 does not compete. A
+  record of a flushed group may take an entry, which is then left empty.
+* Entries are written to the macro in arrival order, one a cycle.
+  Records that arrive together are written oldest group first.
+
+At edge c+2 the stopping micro-op is done with kind 10. At edge c+3 a
+dropped record changes it to kind 11 with code 1, and a kept record's
+cause and address reach the window. The slice registers its retire
+outputs at edge c+4 at the earliest, so the change is never seen at the
+ports, and ready and stop are exact from edge c+2.
+
+An entry is killed when its group is cleared by retire or its
+flush-mask bit is set. A record in the landing register or the queue is
+the requirement's record-pending state. Because step 3 of section 5.3
+takes it from the queue, the retire unit never sees a stopping slot
+without its record, and never splits at or commits beyond a slot whose
+record is pending. No split waits for the macro write.
 
 5.5 Retire and flush in the slice
 ---------------------------------
 
-When ``h`` steps from g to g+1, group g has retired. Its status flops
-are cleared and its drain-queue entries are killed at that edge. When
-``flush_valid`` reaches the slice, every group whose mask bit is set is
-cleared in the status flops and the window, and its drain-queue entries
-are killed.
+When ``h`` steps from g to g+1, group g has retired. The window steps
+past g at the next edge, and at that edge g's valid flop is cleared and
+its drain-queue entries are killed. With a full ROB the freed index can
+be allocated again at that same edge, and the allocation wins over the
+clear. When ``flush_valid`` reaches the slice, every group whose mask
+bit is set is cleared in the status flops and the window, and its
+drain-queue entries are killed. Only valid is cleared. The other status
+fields are written again at allocation.
 
 In the cycle after a retire decision the top sends ``retire_valid`` and
 ``retire_group``. The slice selects the window entry of that group and
@@ -614,8 +638,8 @@ only, so every timing figure that involves it is an estimate.
 ========= ============================================= ==================
 macro     written                                       read
 ========= ============================================= ==================
-payload   at allocation, edge a+2                       every cycle, at
-                                                        ``head + 2``
-fault     by the drain queue, one record a cycle        every cycle, at
-                                                        ``head + 2``
+payload   at allocation, edge a+2                       at ``head + 2``
+                                                        when the head steps
+fault     by the drain queue, one record a cycle        at ``head + 2``
+                                                        when the head steps
 ========= ============================================= ==================

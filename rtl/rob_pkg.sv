@@ -111,6 +111,14 @@ package rob_pkg;
   localparam int SCAN_CHAINS = SLOTS * SLICE_CHAINS + TOP_CORE_CHAINS + TOP_REG_CHAINS;
 
   // ==========================================================================
+  // Slice
+  // ==========================================================================
+
+  localparam int WINDOW_ENTRIES = 3;
+  localparam int DRAIN_ENTRIES  = 4;
+  localparam int CODE_W         = 8;
+
+  // ==========================================================================
   // Flush and reset timing, in core_clk cycles
   // ==========================================================================
 

@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------------
+// rob_sync.sv
+// Two-flop synchronizer
+// ----------------------------------------------------------------------------
+
+module rob_sync #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] stable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta   <= RESET_VALUE;
+      stable <= RESET_VALUE;
+    end else begin
+      meta   <= d;
+      stable <= meta;
+    end
+  end
+
+  assign q = stable;
+
+endmodule
