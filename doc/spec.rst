@@ -74,7 +74,9 @@ unit                function
 
 The ports of ``rob`` are listed below. Every input is registered in a
 strip beside its pins before it is used, and every output comes from a
-register. Budgets are the external share of the period, counted from
+register. The one exception is ``alloc_valid``, which also passes one
+gate into the tail, ``alloc_id`` and ``alloc_ready`` flops, because the
+handshake must step them in the cycle of the transfer. Budgets are the external share of the period, counted from
 the mean clock arrival at the port registers. In the shift mode ``clk``
 carries scan_clk and ``reg_clk`` carries scan_reg_clk.
 
@@ -470,7 +472,13 @@ port                dir   width       meaning
 Every output comes from a register. The inputs from the top come from
 top registers and are used in the cycle in which they arrive, except
 ``head``, which is registered as ``h`` and also drives the macros' read
-address.
+address. ``cmp_valid`` passes one gate after the top's strip register,
+where the slot field is decoded into one bit a slice.
+
+The header share bits that the top never reads (slice 5 bits 11 to 4,
+slice 6 bits 11 to 6, and all of slice 7) still have their window and
+output flops, because the slice is one hardened block placed eight
+times.
 
 6 Top
 =====
@@ -495,9 +503,15 @@ slot k stops                         split at k
 slot k not ready                     no retire
 ==================================== ===================================
 
-A retire steps the head. A split also sets the tail to the new head,
-so the ROB is empty after it, and discards a group accepted in the
-decision cycle. The loop runs from the window summary registers of the
+A retire steps the head. A split also sets the tail to the new head at
+edge D+2, from the registered decision, so the ROB is empty after it,
+and discards a group accepted in the decision cycle, which is never
+written to a slice. In cycle D+1 the tail may still show that group, so
+``POINTERS`` and ``STATUS`` read in that cycle can show it, and its
+index may be in the flush mask, where it clears nothing. The fill level
+and the throttle enter the loop through one registered allow bit, and
+the flush hold-off does not enter it, because the ROB is empty while the
+hold-off runs. The loop runs from the window summary registers of the
 farthest slice, around the inner corner, through the offset select, the
 ready test over eight slots, the priority encode and the split
 decision, into the head, tail, ``alloc_ready`` and retire-history
