@@ -46,7 +46,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rob_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "rob_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/rob/setup.tcl", "sdc": ["constraints/rob_func.sdc"]},
   "goal": {"figure": "bench_retired_groups_per_kcycle", "claimed": 1000},

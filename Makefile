@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of the reorder buffer
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# File lists come from the design descriptions. RTL_DIR points them at a
+# copy of rtl/ for trial sizes (GROUPS) without touching the package.
+RTL_DIR ?= rtl
+
+json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); v = $(2); print(v if isinstance(v, str) else " ".join(map(str, v)))' $(1))
+json_files = $(patsubst rtl/%,$(RTL_DIR)/%,$(call json,$(1),$(2)))
+
+SOURCES_rob       := $(call json_files,design.json,d["files"])
+SOURCES_rob_slice := $(call json_files,designs/rob_slice.json,d["files"])
+
+BENCH_TOP     := $(call json,design.json,d["bench"]["top"])
+BENCH_SOURCES := $(SOURCES_rob) $(call json,design.json,d["bench"]["files"])
+BENCH_RUNS    := $(addprefix bench-,$(call json,design.json,range(len(d["bench"]["plusargs"]))))
+BENCH_PERIOD  := $(call json,design.json,str(d["clocks"][0]["period_ns"]))
+
+SDC_rob       := constraints/rob_func.sdc
+SDC_rob_slice := constraints/rob_slice_func.sdc
+CONSTRAINTS_rob_slice := $(wildcard constraints/rob_slice_*.sdc) /opt/signoff/sdc.tcl
+CONSTRAINTS_rob       := $(filter-out $(CONSTRAINTS_rob_slice),$(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+BLACKBOXES_rob       := rob_slice
+BLACKBOXES_rob_slice :=
+
+CLOCKS_rob       := clk reg_clk
+CLOCKS_rob_slice := clk
+
+SYNTH_DIR_rob       ?= build/rob/synth
+SYNTH_DIR_rob_slice ?= build/rob_slice/synth
+EQUIV_DIR_rob       ?= build/rob/equiv
+EQUIV_DIR_rob_slice ?= build/rob_slice/equiv
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the sha256 sums of a stage's inputs and its settings, and
+# is rewritten only when they change, so a stage is redone for new content
+# and never for a new date alone.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@echo 'settings: $(3)' >> $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth synth-rob_slice synth-rob
+
+synth: synth-rob_slice synth-rob
+
+synth-rob_slice: $(SYNTH_DIR_rob_slice)/rob_slice.v
+synth-rob: $(SYNTH_DIR_rob)/rob.v
+
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk tools/summary.sh
+
+$(SYNTH_DIR_rob_slice)/inputs.stamp: FORCE
+	$(call write_stamp,$@,$(SOURCES_rob_slice) $(CONSTRAINTS_rob_slice) $(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR_rob)/inputs.stamp: FORCE
+	$(call write_stamp,$@,$(SOURCES_rob) $(CONSTRAINTS_rob) $(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR_rob_slice)/rob_slice.v: $(SYNTH_DIR_rob_slice)/inputs.stamp
+	$(call synthesize,rob_slice,$(SYNTH_DIR_rob_slice),$(SDC_rob_slice),$(SOURCES_rob_slice),$(BLACKBOXES_rob_slice))
+
+$(SYNTH_DIR_rob)/rob.v: $(SYNTH_DIR_rob)/inputs.stamp
+	$(call synthesize,rob,$(SYNTH_DIR_rob),$(SDC_rob),$(SOURCES_rob),$(BLACKBOXES_rob))
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+.PHONY: equiv equiv-rob_slice equiv-rob
+
+equiv: equiv-rob_slice equiv-rob
+
+equiv-rob_slice: $(EQUIV_DIR_rob_slice)/proved.stamp
+equiv-rob: $(EQUIV_DIR_rob)/proved.stamp
+
+EQUIV_INPUTS := tools/equiv.sh tools/tools.mk
+
+$(EQUIV_DIR_rob_slice).stamp: $(SYNTH_DIR_rob_slice)/rob_slice.v FORCE
+	$(call write_stamp,$@,$< $(SOURCES_rob_slice) $(EQUIV_INPUTS))
+
+$(EQUIV_DIR_rob).stamp: $(SYNTH_DIR_rob)/rob.v FORCE
+	$(call write_stamp,$@,$< $(SOURCES_rob) $(EQUIV_INPUTS))
+
+$(EQUIV_DIR_rob_slice)/proved.stamp: $(EQUIV_DIR_rob_slice).stamp
+	$(call prove,rob_slice,$(SYNTH_DIR_rob_slice),$(EQUIV_DIR_rob_slice),$(SOURCES_rob_slice),$(BLACKBOXES_rob_slice),$(CLOCKS_rob_slice))
+	cp $< $@
+
+$(EQUIV_DIR_rob)/proved.stamp: $(EQUIV_DIR_rob).stamp
+	$(call prove,rob,$(SYNTH_DIR_rob),$(EQUIV_DIR_rob),$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob))
+	cp $< $@
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+.PHONY: bench $(BENCH_RUNS)
+
+bench: $(BENCH_RUNS)
+
+# Run N takes the Nth plusargs entry of design.json, and its log is named
+# after those plusargs.
+$(BENCH_RUNS): bench-%:
+	$(call simulate,$(BENCH_TOP),build/bench,$(call bench_name,$*),$(BENCH_SOURCES),$(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD))
+
+bench_plusargs = $(call json,design.json,d["bench"]["plusargs"][$(1)])
+bench_name = $(subst =,_,$(subst +,,$(subst $(space),_,$(call bench_plusargs,$(1)))))
+
+space := $(subst ,, )
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff-design signoff-early
+
+# The early checks read the placed DEF once the layout writes one, and the
+# synthesized netlist before that.
+EARLY_rob_slice ?= $(SYNTH_DIR_rob_slice)/rob_slice.v
+EARLY_rob       ?= $(SYNTH_DIR_rob)/rob.v
+
+signoff-design:
+	signoff run signoff/rob_slice.toml --only lock,design,bench --out build/signoff/design_slice
+	signoff run signoff/rob.toml --only lock,design,bench --out build/signoff/design_top
+
+signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
+	signoff run signoff/rob_slice.toml --early $(EARLY_rob_slice) --out build/signoff/early_slice
+	signoff run signoff/rob.toml --early $(EARLY_rob) --out build/signoff/early_top
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+
+ci: signoff-design bench synth equiv signoff-early $(FLOW_CI_TARGETS)
