@@ -20,7 +20,8 @@ pointers, the retire unit, the flush-mask generator, the register port
 and the input and output strips. The slice is hardened once and placed
 eight times.
 
-``GROUPS`` is set in ``rob_pkg`` (planned 96, accepted 48 to 120).
+``GROUPS`` is set in ``rob_pkg`` to 120 (planned 96, accepted 48 to
+120), as section 10 derives.
 Pointers wrap explicitly at ``GROUPS`` and carry a phase bit, as in
 "Non-Power-of-Two FIFO Design: Explicit Wraparound and Exact Capacity
 (FIFO Series, Part 8)", section "Explicit wraparound". Group indices are
@@ -657,3 +658,26 @@ payload   at allocation, edge a+2                       at ``head + 2``
 fault     by the drain queue, one record a cycle        at ``head + 2``
                                                         when the head steps
 ========= ============================================= ==================
+
+10 Sizing
+=========
+
+The group count was set after the first synthesis of both levels at the
+SS corner. The slice's cell count for three group counts is given
+below. The counts include the two macros and the clock gates.
+
+======= ======== ====== ========== ==================
+GROUPS  cells    flops  area um2   of which macros
+======= ======== ====== ========== ==================
+48      10,876   1,635  2,066      550
+96      15,899   2,163  2,760      550
+120     18,477   2,427  3,106      550
+======= ======== ====== ========== ==================
+
+Every accepted count stays far below the planned 35,000 cells a slice,
+and 120 comes nearest, so ``GROUPS`` is 120. The capacity grows with it
+and no logic is added to reach a size. The planned sizes are corrected
+to the measured ones: about 18,500 cells a slice and about 4,800 cells
+of the top's own at 120 groups. The top's own count is far below the
+estimate of 25,000 because its inputs and outputs are plain strips and
+its only wide logic is the flush mask and the redirect add.

@@ -9,7 +9,7 @@ package rob_pkg;
   // Sizing
   // ==========================================================================
 
-  localparam int GROUPS      = 96;
+  localparam int GROUPS      = 120;
   localparam int SLOTS       = 8;
   localparam int IDX_W       = 7;
   localparam int SLOT_W      = 3;
