@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Layout stages of the slice and the top
+# ----------------------------------------------------------------------------
+
+# The layout tool comes from the tools include as LAYOUT, and runs each
+# stage's script with OpenROAD's command line.
+
+LAYOUT_THREADS ?= $(or $(THREADS),4)
+IMAGE_TOOL     ?= openroad
+PYTHON         ?= python3
+
+rob_slice_NETLIST ?= build/rob_slice/synth/rob_slice.v
+rob_slice_SDC     ?= constraints/rob_slice_func.sdc
+rob_slice_SDCS    := $(wildcard constraints/rob_slice_*.sdc)
+rob_NETLIST       ?= build/rob/synth/rob.v
+rob_SDC           ?= constraints/rob_func.sdc
+rob_SDCS          := $(filter-out constraints/rob_slice_%,$(wildcard constraints/rob_*.sdc))
+
+# Stage of the slice from which the top's views are written.
+SLICE_VIEW_STAGE ?= place
+
+FLOW_LIB     := $(wildcard flow/lib/*.tcl)
+SLICE_DIR    := build/rob_slice/layout
+TOP_DIR      := build/rob/layout
+SLICE_VIEWS  := $(SLICE_DIR)/rob_slice.lef $(addprefix $(SLICE_DIR)/rob_slice_,ss.lib tt.lib ff.lib)
+
+.DELETE_ON_ERROR:
+.PHONY: flow-force
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-force,$^) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# level, stage, tool arguments
+define run_stage
+	@test -n "$(LAYOUT)" || { echo "flow: LAYOUT is not defined"; exit 1; }
+	@echo "layout: $(1) $(2)"
+	@FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_DIR=build/$(1)/layout \
+	  FLOW_THREADS=$(LAYOUT_THREADS) $(3) $(LAYOUT) -exit flow/$(1)/$(2).tcl \
+	  > build/$(1)/layout/$(2)$(4).log 2>&1 \
+	  || { tail -20 build/$(1)/layout/$(2)$(4).log; exit 1; }
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# level, stage, previous stage, inputs beyond the scripts
+define layout_stage
+build/$(1)/layout/$(2).stamp: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(4) flow-force
+	$$(stamp)
+
+build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).stamp $(if $(3),| build/$(1)/layout/$(3).odb)
+	$$(call run_stage,$(1),$(2))
+
+build/$(1)/layout/$(2).def: build/$(1)/layout/$(2).odb
+	@test -f $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/layout/$(2).def
+endef
+
+SLICE_FLOORPLAN_IN := flow/rob_slice/pins.tcl flow/rob_slice/pdn.tcl $(rob_slice_NETLIST) $(rob_slice_SDCS)
+TOP_FLOORPLAN_IN   := flow/rob/pins.tcl flow/rob/pdn.tcl $(rob_NETLIST) $(rob_SDCS) $(SLICE_VIEWS)
+
+$(eval $(call layout_stage,rob_slice,floorplan,,$(SLICE_FLOORPLAN_IN)))
+$(eval $(call layout_stage,rob_slice,place,floorplan,$(SLICE_DIR)/floorplan.stamp))
+$(eval $(call layout_stage,rob_slice,cts,place,$(SLICE_DIR)/place.stamp))
+$(eval $(call layout_stage,rob_slice,route,cts,$(SLICE_DIR)/cts.stamp))
+$(eval $(call layout_stage,rob_slice,final,route,$(SLICE_DIR)/route.stamp))
+
+$(eval $(call layout_stage,rob,floorplan,,$(TOP_FLOORPLAN_IN)))
+$(eval $(call layout_stage,rob,place,floorplan,$(TOP_DIR)/floorplan.stamp))
+$(eval $(call layout_stage,rob,cts,place,$(TOP_DIR)/place.stamp))
+$(eval $(call layout_stage,rob,route,cts,$(TOP_DIR)/route.stamp))
+$(eval $(call layout_stage,rob,final,route,$(TOP_DIR)/final.stamp))
+
+# ============================================================================
+# Slice views
+# ============================================================================
+
+$(SLICE_DIR)/views.stamp: flow/rob_slice/views.tcl flow/rob_slice/setup.tcl $(FLOW_LIB) \
+    $(SLICE_DIR)/$(SLICE_VIEW_STAGE).stamp flow-force
+	$(stamp)
+
+$(SLICE_DIR)/rob_slice_ss.lib: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb
+	$(call run_stage,rob_slice,views,FLOW_CORNER=ss FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE),_ss)
+
+$(SLICE_DIR)/rob_slice_tt.lib: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb
+	$(call run_stage,rob_slice,views,FLOW_CORNER=tt FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE),_tt)
+
+$(SLICE_DIR)/rob_slice_ff.lib: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb
+	$(call run_stage,rob_slice,views,FLOW_CORNER=ff FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE),_ff)
+
+$(SLICE_DIR)/rob_slice.lef: $(SLICE_DIR)/rob_slice_ss.lib
+	@test -f $@
+
+.PHONY: rob_slice-views
+rob_slice-views: $(SLICE_VIEWS)
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+.PHONY: floorplan place
+floorplan: rob_slice-floorplan rob-floorplan
+place: rob_slice-place rob-place
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(SLICE_DIR)/place.def $(TOP_DIR)/place.def
+	$(FLOORPLAN_CHECK) --slice $(SLICE_DIR) --top $(TOP_DIR) --flow flow
+
+# The bad case must fail: a check that never fails proves nothing.
+check-floorplan-bad:
+	@status=0; $(FLOORPLAN_CHECK) --slice tests/cases/floorplan_bad/rob_slice \
+	  --top tests/cases/floorplan_bad/rob --flow tests/cases/floorplan_bad/flow || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-floorplan-bad: exit $$status, where the bad case must fail its checks (exit 1)"; exit 1; \
+	fi; \
+	echo "check-floorplan-bad: the bad case failed, as it must"
+
+# ============================================================================
+# Early sign-off and continuous integration
+# ============================================================================
+
+EARLY_rob_slice := $(SLICE_DIR)/place.def
+EARLY_rob       := $(TOP_DIR)/place.def
+
+FLOW_CI_TARGETS := place check-floorplan check-floorplan-bad
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+doc/images/rob_placed.png: scripts/layout_image.tcl $(TOP_DIR)/place.def $(SLICE_DIR)/rob_slice.lef
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ \
+	  IMAGE_LEFS=$(SLICE_DIR)/rob_slice.lef $(IMAGE_TOOL) -exit -no_init scripts/layout_image.tcl

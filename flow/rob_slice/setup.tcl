@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Layout settings of the slot slice
+# ----------------------------------------------------------------------------
+
+set flow_lib [file join [file dirname [info script]] .. lib]
+foreach script {kit.tcl stage.tcl scan.tcl} {
+  source [file join $flow_lib $script]
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set design   rob_slice
+set netlist  [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/rob_slice/synth/rob_slice.v"}]
+set sdc      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rob_slice_func.sdc"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/rob_slice/layout"}]
+set threads  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set block_lefs {}
+set block_libs {}
+
+set_thread_count $threads
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is derived from the synthesized area. Give core_size as
+# {width height} in microns to freeze it.
+set utilization  0.62
+set aspect       3.0
+set core_size    {}
+set core_margin  1.08
+set width_grid   1.728
+set height_grid  0.54
+
+set macro_master fakeregfile_128x64
+set macro_west   *payload*
+set macro_east   *fault*
+set macro_halo   1.08
+
+set macro_pin_band 4.0
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+set pin_edge        top
+set pin_layer       M5
+set pin_min_spacing 2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_pitch   0.54
+set strap_width  {M5 0.12 M6 0.288}
+set strap_pitch  {M5 5.4 M6 10.8}
+set strap_offset {M5 2.0 M6 2.0}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density 0.70
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* *DHLx* *DLLx*}
+set sync_pattern  *sync*
+
+set scan_enable scan_en
+set scan_chains {{0 clk} {1 clk}}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers M2-M6
+set clock_layers  M4-M6
