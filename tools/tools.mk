@@ -9,6 +9,7 @@
 
 SYNTHESIS    := gatesyn
 LAYOUT       := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATOR    := poppy
 EQUIVALENCE  := eqcheck
 THREADS      := 4
