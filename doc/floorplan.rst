@@ -20,8 +20,8 @@ Slices are only mirrored about the x axis.
 The figures below come from the flow's own reports. The slice outline is
 derived from the synthesized netlist at every floorplan run until RTL
 freeze, when it is frozen in the slice's settings (``core_size``). The
-figures in this document were taken from a synthesis of the RTL with
-``GROUPS`` = 96, which gave 17,134 slice cells, about half of the
+slice's figures in section 2 were taken from the synthesis of the RTL
+with ``GROUPS`` = 120, which gave 18,477 slice cells, about half of the
 planned 35,000.
 
 2 Slice
@@ -39,19 +39,21 @@ derivation is given below.
 =================================================== ===================
 quantity                                            value
 =================================================== ===================
-synthesized standard cells                          2303.5 um2
+synthesized standard cells                          2555.4 um2
 macros, 2 x 8.36 x 33.6 um                          561.8 um2
-core area at 62%                                    4621.4 um2
-core at 3 to 1                                      117.75 x 39.25 um
-die after snapping                                  119.232 x 41.580 um
-core after snapping                                 117.072 x 39.420 um
+core area at 62%                                    5027.8 um2
+core at 3 to 1                                      122.81 x 40.94 um
+die after snapping                                  124.416 x 43.200 um
+core after snapping                                 122.256 x 41.040 um
 utilization of the synthesized netlist              62.1%
-utilization after scan, placement and repair        69.8%
+utilization after scan, placement and repair        71.0%
+utilization after the clock tree and routing        74.6%
 =================================================== ===================
 
-The rise from 62.1% to 69.8% is the scan flops (SDFH in place of DFFHQN,
-0.073 um2 more each), the taps and end caps, and the buffers of timing
-repair.
+The rise from 62.1% to 71.0% is the scan flops (SDFH in place of DFFHQN,
+0.073 um2 more each), the taps and end caps, the port buffers and the
+buffers of timing repair. The clock tree and the hold buffers add the
+rest. Fill and decap cells are not counted.
 
 2.2 Macros
 ----------
@@ -71,6 +73,13 @@ instance                     corner  orientation     pin edge faces
                              east
 ============================ ======= =============== ===================
 
+The macro pins are M4 stubs on a 0.048 um grid from the macro's origin.
+With the macro on the core edge at 1.08 um they fall half a pitch off
+the kit's M4 tracks, and the router finds no way into them. The slice's
+M4 tracks are therefore laid with an offset of 0.036 um, through the
+pins. The top never routes M4 over a slice, so the offset stays inside
+it.
+
 A soft placement blockage 4 um wide runs along each pin edge for the
 macro's height. Global placement keeps logic out of it, and timing
 repair can still put buffers there, so the hold buffers of the macro
@@ -82,15 +91,15 @@ the fault macro at the east end beside the fault-record pins.
 --------
 
 Every signal pin of the slice is on its north edge, on M5, at least two
-tracks apart. Mirrored copies face south. The edge of 119.232 um holds
-1,242 such places for 677 pins. The stretches follow the data flow
+tracks apart. Mirrored copies face south. The edge of 124.416 um holds
+1,296 such places for 701 pins. The stretches follow the data flow
 from west to east and are given below as shares of the edge.
 
 ============ ============= ======= =========================================
 group        share         pins    ports
 ============ ============= ======= =========================================
 allocation   0.02 to 0.14  73      ``alloc_*``
-control      0.14 to 0.28  112     ``head``, ``flush_*``, ``retire_*``
+control      0.14 to 0.28  136     ``head``, ``flush_*``, ``retire_*``
 completion   0.28 to 0.52  174     ``cmp_*``
 clock        0.52 to 0.54  1       ``clk``
 records      0.54 to 0.80  192     ``lsf_record``
@@ -126,8 +135,128 @@ Slice signals are routed on M2 to M6 (M1 inside the cells). The scan
 flops (SDFH, with QN only, so each chain inverts) replace the plain
 flops after the floorplan. After a first global placement the flops are
 ordered as a snake over bands of ten rows and cut into chains 0 and 1 of
-equal length, both on ``clk``. A chain never ends on a synchronizer, and
-``scan_en`` is buffered as a tree by design repair.
+equal length (1,213 and 1,214 flops), both on ``clk``. A chain never
+ends on a synchronizer, and ``scan_en`` is buffered as a tree by design
+repair. Every port has its own buffer beside its pin.
+
+The final stage traces the chains through the routed netlist, across the
+hold buffers on the links, and writes them to ``chains.txt`` beside
+``final.v``. The file is plain text. Lines that begin with ``#`` are
+comments. Each chain is a line ``chain ID LENGTH``, then the flop
+instances one a line in shift order, the flop at ``scan_in[ID]`` first
+and the flop that drives ``scan_out[ID]`` last, then an empty line. The
+stage stops if a chain forks or does not end at its own ``scan_out``.
+
+2.6 Clock tree
+--------------
+
+The slice's share of the insertion delay is 210 to 250 ps at SS, and of
+the skew 50 ps over its registers and the macro clock pins. The tree is
+planned as follows.
+
+* All 2,427 registers and the 138 clock gates hang on ``clk``. The four
+  macro clock pins sit behind the read and write gates of the register
+  file wrappers, so they are leaves of gated branches like the
+  registers behind the other gates. The tree builder gives each of them
+  a leaf buffer after its gate, on the register tree, and no macro tree
+  of its own is built.
+* The tree is built of RVT buffers (``BUFx16f`` at the root,
+  ``BUFx12f`` and ``BUFx6f`` below), which stay off the SLVT budget.
+  Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
+  the middle of the clock layers M4 to M6.
+* The tree builder's skew bound is 40 ps, which leaves 10 ps of the
+  slice's 50 ps for routing.
+* The tree alone is shorter than the slice's share. Delay buffers
+  (``BUFx4f``, RVT) are put beside the clock pin, ahead of the tree's
+  root, until the mean insertion at SS is within half a buffer of
+  225 ps. The aim sits below the middle of the range because routing
+  has added up to 7 ps to the mean.
+* After the tree the constraints are read again with the tree built, so
+  that the port budgets count from the registers' mean arrival. Setup
+  and hold are then repaired with SS and FF loaded together, with
+  10 ps of setup margin and 10 ps of hold margin. Hold into the macros
+  is mended by buffers in the 4 um bands in front of the macro pins.
+
+The stage stops if the mean insertion at SS leaves 210 to 250 ps or
+the skew exceeds 50 ps. The figures at SS are given below, midway
+between the early and late arrival at each pin (OCV derates included).
+
+============================== ========= ========= ========= =========
+state                          mean (ps) min (ps)  max (ps)  skew (ps)
+============================== ========= ========= ========= =========
+tree alone                     176.1     159.6     184.1     24.5
+with three delay buffers       235.1     218.6     243.1     24.5
+after repair, estimated wires  236.1     219.7     244.4     24.7
+routed, extracted              242.7     222.2     255.2     32.9
+============================== ========= ========= ========= =========
+
+Over the registers alone the routed skew is 21.6 ps. The macro clock
+pins arrive 5 to 20 ps before the registers' mean and set the low end
+of the spread. At FF the routed insertion is 131.6 ps with 20.5 ps of
+skew. Each delay buffer adds about 22 ps, and the number of them
+follows from the tree that the builder makes (two on an earlier
+placement, whose tree alone came to 185 ps). The final stage stops on
+the same limits as the clock tree stage.
+
+2.7 Routing and hand-off
+------------------------
+
+The slice is routed on M2 to M6 after a repair on global routes. Decap
+and filler cells of each threshold voltage fill the rows before the
+detailed route, so that its wires keep clear of them. The hand-off
+files are written from the routed database and are listed below.
+
+======================= ==================================================
+file                    content
+======================= ==================================================
+``final.def``           routed layout, read by sign-off
+``final.gds``           the DEF streamed with the kit's cell layouts; the
+                        register file has none and keeps its LEF pins
+``final.v``             netlist without supply pins
+``final.spef``          extracted parasitics
+``chains.txt``          scan chains in shift order
+``rob_slice.lef``       abstract: pins on M5 at the north edge, supply
+                        pins on M6, obstructions on M1 to M6
+``rob_slice_ss.lib``    timing view at SS, and likewise at TT and FF
+======================= ==================================================
+
+Each timing view is written in a session of its own with one corner
+loaded, from the routed database and its extraction, and from the
+constraints without the input driving cell. With several corners
+loaded every view would get the slow corner's clock to output, and the
+driving cell would be added to every arc.
+
+The figures of each stage are given below. Setup is at SS and hold is
+the worst of SS and FF, in ps. Placement is timed with ideal clocks,
+and its hold misses are repaired after the tree.
+
+====================== ========= ====== ======== ======== ============
+stage                  setup WNS TNS    hold WNS cells    utilization
+====================== ========= ====== ======== ======== ============
+placement              +43.0     0      -28.0    21,986   71.0%
+clock tree             +12.4     0      +10.1    23,341   73.8%
+global route           +22.4     0      +11.4    23,698   74.6%
+detailed route         +26.8     0      +9.2     23,698   74.6%
+====================== ========= ====== ======== ======== ============
+
+The global route ends without overflow (its first routes were 150
+tracks short on 111 gcell edges). The detailed route ends with no
+marker after eight iterations, with 189,510 um of wire on M2 to M6.
+SLVT cells are 17.0% of the 23,698 cells. The routed timing of
+both modes, on extracted parasitics, is given below.
+
+====== ====== ========= ========= ======== ========
+mode   corner setup WNS setup TNS hold WNS hold TNS
+====== ====== ========= ========= ======== ========
+func   SS     +26.8     0         +24.7    0
+func   FF     +201.8    0         +9.2     0
+shift  SS     +3683.7   0         +24.7    0
+shift  FF     +3821.0   0         +9.2     0
+====== ====== ========= ========= ======== ========
+
+In the shift mode the timer passes no clock edge through a clock gate
+whose test enable is held at 1, so the registers behind the 138 gates
+are not timed by these reports. Sign-off times them.
 
 3 Top
 =====
@@ -209,7 +338,9 @@ West-edge pins can only enter where the edge meets a channel or a strip,
 so they are placed in the channel mouths, 0.5 um inside each. The pin
 plan is given below, with the places at two tracks' spacing on the
 edge's layers (M4 and M6 on the west edge, M5 and M7 on the north and
-south edges).
+south edges). The allocation pins are placed by the flow itself, evenly
+over every M4 and M6 track of their mouth that no M6 strap covers, so
+their places are counted at one track's spacing.
 
 ========================== ========= ================ ====== ======= =====
 interface                  edge      stretch          pins   places  use
@@ -217,10 +348,12 @@ interface                  edge      stretch          pins   places  use
 ``clk``, ``rst_n``,        west      channel 1-2      43     198     22%
 ``scan_*``
 ``reg_*``                  west      channel 2-3      73     198     37%
-``alloc_*``                west      channels 3-4,    521    594     88%
-                                     4-5 and 5-6
+``alloc_*``, slices 4, 5   west      channel 3-4      137    333     41%
+and the handshake
+``alloc_*``, slices 0 to 3 west      channel 4-5      256    334     77%
+``alloc_*``, slices 6, 7   west      channel 5-6      128    332     39%
 (commit, next stepping)    west      north strip      0      198
-``cmp_*``                  south     whole edge       228    4,755   5%
+``cmp_*``                  south     24 to 208 um     228    3,351   7%
 ``commit_*``, ``flush_*``  north     west leg         271    2,357   11%
 ``lsf_record`` 0 and 1     notch,    whole edge       128    placed  1 um
                            south                             by hand apart
@@ -257,9 +390,28 @@ M9         1.6          21.6         vertical mesh, supply pins
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9
 one of 0.114 um, because the default via arrays break the kit's via
-spacing. The mesh is fed at bump points that the sign-off configuration
-gives. The static drop is shared as 1.0% in the slice and 2.0% in the
+spacing. The static drop is shared as 1.0% in the slice and 2.0% in the
 top.
+
+The mesh is fed at bumps, each a 16 um pad over one M9 strap of its
+rail. VDD straps lie at x = 6.4 + 21.6k um and VSS straps at
+x = 4.0 + 21.6k um. The bumps of each rail stand on every second strap
+of that rail and 43.2 um apart along it, and the two rails are staggered
+by half that pitch both ways. The positions are given below, with those
+whose pad would reach the notch left out.
+
+====== =========================== =========================== =======
+rail   x (um)                      y (um)                      bumps
+====== =========================== =========================== =======
+VDD    6.4 + 43.2i, i = 0 to 6     21.6 + 43.2j, j = 0 to 7    40
+VSS    25.6 + 43.2i, i = 0 to 5    43.2 + 43.2j, j = 0 to 7    33
+====== =========================== =========================== =======
+
+Sign-off takes each bump as three feed points on its strap, at the
+bump's centre and 6 um to either side, because a single point on the
+thin M9 overstates the drop. Each slice is loaded with the power of its
+own sign-off run, which includes its two register files at 6 mW each,
+so the top's drop is that of the whole block.
 
 3.6 Scan
 --------
@@ -267,6 +419,95 @@ top.
 The top's flops form chains 16 to 18 on ``clk`` and chain 19 on
 ``reg_clk``, stitched by location as in the slice. Chains 0 to 15 run
 through the slices.
+
+3.7 Routing of the top
+----------------------
+
+Every top wire between the two legs crosses the vertical channel, and
+it can do so only in a horizontal channel or the south strip, because
+the slices own M1 to M6. Every wire between the south and the north of
+the west leg crosses a row of slices on M7, or runs in the vertical
+channel. The crossings are given below, with the free tracks of each and
+the wires that the global route of the placed top puts through them.
+
+=================================== ============= ======== ======
+crossing                            layers        tracks   wires
+=================================== ============= ======== ======
+across the vertical channel, in     M2, M4, M6    700      286
+channel 1-2
+the same, in channel 2-3            M2, M4, M6    700      334
+the same, in channel 3-4            M2, M4, M6    700      151
+the same, in the south strip        M2, M4, M6    1,400    96
+over row 2, west column             M7            1,730    769
+over row 2, vertical channel        M3, M5, M7    740      210
+over row 2, east column             M7            1,730    593
+over row 3, west column             M7            1,730    854
+over row 3, vertical channel        M3, M5, M7    740      184
+over row 4, west column             M7            1,730    795
+over row 4, notch strip             M3, M5, M7    740      392
+=================================== ============= ======== ======
+
+A first placement with the allocation pins in channel order put a third
+of the allocation words into the mouth of channel 3-4 beside the pins of
+``u_slice_4`` and ``u_slice_5``, whose words came from the other two
+mouths over the slices. The top's logic filled the vertical channel,
+where every wire between the legs passes. The placement now differs in
+these points:
+
+- Each slice's allocation word enters the mouth of the channel that its
+  own pins face, and the south leg's words enter the mouth of channel
+  4-5, which has no slice pins, and run down over the west column.
+- The input strips are fenced in bands beside their pins for global
+  placement only: the allocation strips in the west 24 um of their
+  channels, the completion strip in the 5.4 um along the south edge, and
+  the fault records in segments of 16 under their own pins on the notch
+  edges. The fences are taken away before repair, because the legalizer
+  keeps every other cell out of a fence and repair buffers join the
+  fence of their driver.
+- A hard blockage keeps every cell out of the vertical channel up to its
+  junction with channel 3-4, and the taps there are removed. Soft
+  blockages keep logic out of the channels with slice pins, east of the
+  allocation strips. The notch is blocked, because the global placer
+  spreads over the bounding box.
+- Top wires are estimated on M6 and M7, which is where they run, and
+  setup is repaired again after legalization.
+- The placement density is 0.35, which spreads the next-head loop and
+  the flush-mask generator along channel 2-3.
+
+Holding the loop, pointers and flush mask at the inner corner was tried
+and gave twice the congestion, because the flush mask and the slices'
+retire outputs then crossed the vertical channel twice. The global route
+of the placed top now has no area over its comfortable capacity and one
+gcell edge three tracks short, at the notch's inner corner.
+
+3.8 Clock of the top
+--------------------
+
+The tree builder balances registers, and it would treat a slice's clock
+pin as one more register. The slice's registers sit its own insertion
+behind the pin, so the slice pins are taken off the clock while the
+tree of the top's registers is built, and get a branch of their own: a
+trunk buffer in channel 2-3 over the clock pins' column, a leaf buffer
+in each channel between the two slices that face it, and a buffer half
+way to the far leaves. Delay buffers even out the leaves, then go on
+the early branch until the top's registers are the slice's insertion
+after the slice pins, and then ahead of both until the registers reach
+the aim. The figures are given below, at SS.
+
+=================================== ================ ====================
+quantity                            plan (ps)        derivation
+=================================== ================ ====================
+insertion to the top's registers    580 to 640       architecture
+aim for the top's registers         605              middle of the range
+slice registers behind the pin      232 to 243       slice's clock report
+insertion to the slice clock pins   370 to 390       605 less the above
+skew over the top's registers       30               tree builder's bound
+=================================== ================ ====================
+
+The tree's cells are LVT, which keeps the register tree alone at about
+460 ps, under the aim. The reg_clk tree is built by the tree builder
+alone. The flat skew over the top's and the slices' registers is
+measured by the project's own script.
 
 4 Results at placement
 ======================
@@ -277,10 +518,10 @@ ideal clocks, estimated wires) are given below.
 ================================ ============== ==============
 figure                           slice          top
 ================================ ============== ==============
-cells after repair               19,731         23,302
-utilization                      69.8%          46.6% of the
+cells after repair               21,986         23,302
+utilization                      71.0%          46.6% of the
                                                 bounding box
-worst setup slack                +48.2 ps       +51.6 ps
+worst setup slack                +43.0 ps       +51.6 ps
 total negative slack             0              0
 next-head loop, worst slack      (inside top)   +93.7 ps
 ================================ ============== ==============

@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # The layout tool comes from the tools include as LAYOUT, and runs each
-# stage's script with OpenROAD's command line.
+# stage's script with OpenROAD's command line. LAYOUT_HOOKS, also from
+# there, names a Tcl file with the tool's own options, which the stages
+# source when it is set.
 
 LAYOUT_THREADS ?= $(or $(THREADS),4)
 IMAGE_TOOL     ?= openroad
@@ -18,7 +20,7 @@ rob_SDC           ?= constraints/rob_func.sdc
 rob_SDCS          := $(filter-out constraints/rob_slice_%,$(wildcard constraints/rob_*.sdc))
 
 # Stage of the slice from which the top's views are written.
-SLICE_VIEW_STAGE ?= place
+SLICE_VIEW_STAGE ?= final
 
 FLOW_LIB     := $(wildcard flow/lib/*.tcl)
 SLICE_DIR    := build/rob_slice/layout
@@ -45,7 +47,7 @@ define run_stage
 	@test -n "$(LAYOUT)" || { echo "flow: LAYOUT is not defined"; exit 1; }
 	@echo "layout: $(1) $(2)"
 	@FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_DIR=build/$(1)/layout \
-	  FLOW_THREADS=$(LAYOUT_THREADS) $(3) $(LAYOUT) -exit flow/$(1)/$(2).tcl \
+	  FLOW_THREADS=$(LAYOUT_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) $(3) $(LAYOUT) -exit flow/$(1)/$(2).tcl \
 	  > build/$(1)/layout/$(2)$(4).log 2>&1 \
 	  || { tail -20 build/$(1)/layout/$(2)$(4).log; exit 1; }
 endef
@@ -56,7 +58,7 @@ endef
 
 # level, stage, previous stage, inputs beyond the scripts
 define layout_stage
-build/$(1)/layout/$(2).stamp: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(4) flow-force
+build/$(1)/layout/$(2).stamp: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(4) flow-force
 	$$(stamp)
 
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).stamp $(if $(3),| build/$(1)/layout/$(3).odb)
@@ -85,10 +87,62 @@ $(eval $(call layout_stage,rob,route,cts,$(TOP_DIR)/route.stamp))
 $(eval $(call layout_stage,rob,final,route,$(TOP_DIR)/final.stamp))
 
 # ============================================================================
+# Slice hand-off
+# ============================================================================
+
+# The register file has no layout in the kit, so its cell keeps the pins
+# of its LEF in the GDS.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_GDS       := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY      := fakeregfile_.*
+
+# level
+define stream_gds
+	$(KLAYOUT_PYTHON) flow/lib/def_to_gds.py --def $< --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(GDS_EMPTY)' \
+	  --out $@ $(2) > build/$(1)/layout/gds.log 2>&1 || { tail -5 build/$(1)/layout/gds.log; exit 1; }
+endef
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/lib/def_to_gds.py
+	$(call stream_gds,rob_slice)
+
+$(SLICE_DIR)/chains.txt $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+	@test -f $@
+
+# Timing of the routed slice in each mode, at SS and FF.
+$(SLICE_DIR)/timing_func.rpt: $(SLICE_DIR)/final.spef flow/rob_slice/timing.tcl
+	$(call run_stage,rob_slice,timing,FLOW_MODE=func FLOW_SDC=constraints/rob_slice_func.sdc,_func)
+
+$(SLICE_DIR)/timing_shift.rpt: $(SLICE_DIR)/final.spef flow/rob_slice/timing.tcl
+	$(call run_stage,rob_slice,timing,FLOW_MODE=shift FLOW_SDC=constraints/rob_slice_shift.sdc,_shift)
+
+rob_slice-final: $(SLICE_DIR)/final.gds $(SLICE_DIR)/timing_func.rpt $(SLICE_DIR)/timing_shift.rpt
+
+# ============================================================================
+# Top hand-off
+# ============================================================================
+
+# The slices take their layout from the slice's own GDS.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/lib/def_to_gds.py
+	$(call stream_gds,rob,--lef $(SLICE_DIR)/rob_slice.lef --gds $(SLICE_DIR)/final.gds)
+
+$(TOP_DIR)/chains.txt $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@
+
+# Timing of the routed top in each mode, at SS and FF.
+$(TOP_DIR)/timing_func.rpt: $(TOP_DIR)/final.spef flow/rob/timing.tcl
+	$(call run_stage,rob,timing,FLOW_MODE=func FLOW_SDC=constraints/rob_func.sdc,_func)
+
+$(TOP_DIR)/timing_shift.rpt: $(TOP_DIR)/final.spef flow/rob/timing.tcl
+	$(call run_stage,rob,timing,FLOW_MODE=shift FLOW_SDC=constraints/rob_shift.sdc,_shift)
+
+rob-final: $(TOP_DIR)/final.gds $(TOP_DIR)/timing_func.rpt $(TOP_DIR)/timing_shift.rpt
+
+# ============================================================================
 # Slice views
 # ============================================================================
 
-$(SLICE_DIR)/views.stamp: flow/rob_slice/views.tcl flow/rob_slice/setup.tcl $(FLOW_LIB) \
+$(SLICE_DIR)/views.stamp: flow/rob_slice/views.tcl flow/rob_slice/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) \
     $(SLICE_DIR)/$(SLICE_VIEW_STAGE).stamp flow-force
 	$(stamp)
 
@@ -141,7 +195,7 @@ check-floorplan-bad:
 EARLY_rob_slice := $(SLICE_DIR)/place.def
 EARLY_rob       := $(TOP_DIR)/place.def
 
-FLOW_CI_TARGETS := place check-floorplan check-floorplan-bad
+FLOW_CI_TARGETS := place check-floorplan check-floorplan-bad rob_slice-final
 
 # ============================================================================
 # Picture

@@ -67,6 +67,94 @@ gds  = "build/rob_slice/layout/final.gds"
 lib  = { slow = "$slice_views/rob_slice_ss.lib", typical = "$slice_views/rob_slice_tt.lib", fast = "$slice_views/rob_slice_ff.lib" }
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# The mesh is fed at the bumps, each a 16 um pad over one M9 strap of its
+# rail, taken as three points on the strap 6 um apart. VDD bumps sit on a
+# 43.2 um grid from (6.4, 21.6) and VSS bumps on the same grid from
+# (25.6, 43.2), leaving out those over the notch. Each slice counts with
+# its own run's power, its two register files included.
+[power]
+sources.VDD = [
+  ["M9", 6.4, 15.6], ["M9", 6.4, 21.6], ["M9", 6.4, 27.6],
+  ["M9", 6.4, 58.8], ["M9", 6.4, 64.8], ["M9", 6.4, 70.8],
+  ["M9", 6.4, 102.0], ["M9", 6.4, 108.0], ["M9", 6.4, 114.0],
+  ["M9", 6.4, 145.2], ["M9", 6.4, 151.2], ["M9", 6.4, 157.2],
+  ["M9", 6.4, 188.4], ["M9", 6.4, 194.4], ["M9", 6.4, 200.4],
+  ["M9", 6.4, 231.6], ["M9", 6.4, 237.6], ["M9", 6.4, 243.6],
+  ["M9", 6.4, 274.8], ["M9", 6.4, 280.8], ["M9", 6.4, 286.8],
+  ["M9", 6.4, 318.0], ["M9", 6.4, 324.0], ["M9", 6.4, 330.0],
+  ["M9", 49.6, 15.6], ["M9", 49.6, 21.6], ["M9", 49.6, 27.6],
+  ["M9", 49.6, 58.8], ["M9", 49.6, 64.8], ["M9", 49.6, 70.8],
+  ["M9", 49.6, 102.0], ["M9", 49.6, 108.0], ["M9", 49.6, 114.0],
+  ["M9", 49.6, 145.2], ["M9", 49.6, 151.2], ["M9", 49.6, 157.2],
+  ["M9", 49.6, 188.4], ["M9", 49.6, 194.4], ["M9", 49.6, 200.4],
+  ["M9", 49.6, 231.6], ["M9", 49.6, 237.6], ["M9", 49.6, 243.6],
+  ["M9", 49.6, 274.8], ["M9", 49.6, 280.8], ["M9", 49.6, 286.8],
+  ["M9", 49.6, 318.0], ["M9", 49.6, 324.0], ["M9", 49.6, 330.0],
+  ["M9", 92.8, 15.6], ["M9", 92.8, 21.6], ["M9", 92.8, 27.6],
+  ["M9", 92.8, 58.8], ["M9", 92.8, 64.8], ["M9", 92.8, 70.8],
+  ["M9", 92.8, 102.0], ["M9", 92.8, 108.0], ["M9", 92.8, 114.0],
+  ["M9", 92.8, 145.2], ["M9", 92.8, 151.2], ["M9", 92.8, 157.2],
+  ["M9", 92.8, 188.4], ["M9", 92.8, 194.4], ["M9", 92.8, 200.4],
+  ["M9", 92.8, 231.6], ["M9", 92.8, 237.6], ["M9", 92.8, 243.6],
+  ["M9", 92.8, 274.8], ["M9", 92.8, 280.8], ["M9", 92.8, 286.8],
+  ["M9", 92.8, 318.0], ["M9", 92.8, 324.0], ["M9", 92.8, 330.0],
+  ["M9", 136.0, 15.6], ["M9", 136.0, 21.6], ["M9", 136.0, 27.6],
+  ["M9", 136.0, 58.8], ["M9", 136.0, 64.8], ["M9", 136.0, 70.8],
+  ["M9", 136.0, 102.0], ["M9", 136.0, 108.0], ["M9", 136.0, 114.0],
+  ["M9", 136.0, 145.2], ["M9", 136.0, 151.2], ["M9", 136.0, 157.2],
+  ["M9", 179.2, 15.6], ["M9", 179.2, 21.6], ["M9", 179.2, 27.6],
+  ["M9", 179.2, 58.8], ["M9", 179.2, 64.8], ["M9", 179.2, 70.8],
+  ["M9", 179.2, 102.0], ["M9", 179.2, 108.0], ["M9", 179.2, 114.0],
+  ["M9", 179.2, 145.2], ["M9", 179.2, 151.2], ["M9", 179.2, 157.2],
+  ["M9", 222.4, 15.6], ["M9", 222.4, 21.6], ["M9", 222.4, 27.6],
+  ["M9", 222.4, 58.8], ["M9", 222.4, 64.8], ["M9", 222.4, 70.8],
+  ["M9", 222.4, 102.0], ["M9", 222.4, 108.0], ["M9", 222.4, 114.0],
+  ["M9", 222.4, 145.2], ["M9", 222.4, 151.2], ["M9", 222.4, 157.2],
+  ["M9", 265.6, 15.6], ["M9", 265.6, 21.6], ["M9", 265.6, 27.6],
+  ["M9", 265.6, 58.8], ["M9", 265.6, 64.8], ["M9", 265.6, 70.8],
+  ["M9", 265.6, 102.0], ["M9", 265.6, 108.0], ["M9", 265.6, 114.0],
+  ["M9", 265.6, 145.2], ["M9", 265.6, 151.2], ["M9", 265.6, 157.2],
+]
+sources.VSS = [
+  ["M9", 25.6, 37.2], ["M9", 25.6, 43.2], ["M9", 25.6, 49.2],
+  ["M9", 25.6, 80.4], ["M9", 25.6, 86.4], ["M9", 25.6, 92.4],
+  ["M9", 25.6, 123.6], ["M9", 25.6, 129.6], ["M9", 25.6, 135.6],
+  ["M9", 25.6, 166.8], ["M9", 25.6, 172.8], ["M9", 25.6, 178.8],
+  ["M9", 25.6, 210.0], ["M9", 25.6, 216.0], ["M9", 25.6, 222.0],
+  ["M9", 25.6, 253.2], ["M9", 25.6, 259.2], ["M9", 25.6, 265.2],
+  ["M9", 25.6, 296.4], ["M9", 25.6, 302.4], ["M9", 25.6, 308.4],
+  ["M9", 25.6, 339.6], ["M9", 25.6, 345.6], ["M9", 25.6, 351.6],
+  ["M9", 68.8, 37.2], ["M9", 68.8, 43.2], ["M9", 68.8, 49.2],
+  ["M9", 68.8, 80.4], ["M9", 68.8, 86.4], ["M9", 68.8, 92.4],
+  ["M9", 68.8, 123.6], ["M9", 68.8, 129.6], ["M9", 68.8, 135.6],
+  ["M9", 68.8, 166.8], ["M9", 68.8, 172.8], ["M9", 68.8, 178.8],
+  ["M9", 68.8, 210.0], ["M9", 68.8, 216.0], ["M9", 68.8, 222.0],
+  ["M9", 68.8, 253.2], ["M9", 68.8, 259.2], ["M9", 68.8, 265.2],
+  ["M9", 68.8, 296.4], ["M9", 68.8, 302.4], ["M9", 68.8, 308.4],
+  ["M9", 68.8, 339.6], ["M9", 68.8, 345.6], ["M9", 68.8, 351.6],
+  ["M9", 112.0, 37.2], ["M9", 112.0, 43.2], ["M9", 112.0, 49.2],
+  ["M9", 112.0, 80.4], ["M9", 112.0, 86.4], ["M9", 112.0, 92.4],
+  ["M9", 112.0, 123.6], ["M9", 112.0, 129.6], ["M9", 112.0, 135.6],
+  ["M9", 112.0, 166.8], ["M9", 112.0, 172.8], ["M9", 112.0, 178.8],
+  ["M9", 112.0, 210.0], ["M9", 112.0, 216.0], ["M9", 112.0, 222.0],
+  ["M9", 112.0, 253.2], ["M9", 112.0, 259.2], ["M9", 112.0, 265.2],
+  ["M9", 112.0, 296.4], ["M9", 112.0, 302.4], ["M9", 112.0, 308.4],
+  ["M9", 112.0, 339.6], ["M9", 112.0, 345.6], ["M9", 112.0, 351.6],
+  ["M9", 155.2, 37.2], ["M9", 155.2, 43.2], ["M9", 155.2, 49.2],
+  ["M9", 155.2, 80.4], ["M9", 155.2, 86.4], ["M9", 155.2, 92.4],
+  ["M9", 155.2, 123.6], ["M9", 155.2, 129.6], ["M9", 155.2, 135.6],
+  ["M9", 198.4, 37.2], ["M9", 198.4, 43.2], ["M9", 198.4, 49.2],
+  ["M9", 198.4, 80.4], ["M9", 198.4, 86.4], ["M9", 198.4, 92.4],
+  ["M9", 198.4, 123.6], ["M9", 198.4, 129.6], ["M9", 198.4, 135.6],
+  ["M9", 241.6, 37.2], ["M9", 241.6, 43.2], ["M9", 241.6, 49.2],
+  ["M9", 241.6, 80.4], ["M9", 241.6, 86.4], ["M9", 241.6, 92.4],
+  ["M9", 241.6, 123.6], ["M9", 241.6, 129.6], ["M9", 241.6, 135.6],
+]
+
+# ============================================================================
 # Crossings
 # ============================================================================
 

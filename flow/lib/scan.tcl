@@ -244,3 +244,74 @@ proc scan_stitch {chains sync_pattern {band 2.7}} {
     puts $line
   }
 }
+
+# ============================================================================
+# Chain list
+# ============================================================================
+
+# Loads of a net, seen through the buffers and inverters that repair put
+# on it: scan inputs of flops and scan output ports.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Writes the chains in shift order, one block a chain: a line
+# "chain ID LENGTH", the flop instances from scan_in[ID] to scan_out[ID]
+# one a line, and an empty line.
+proc scan_write_chains {chain_ids file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out "# Scan chains of [$block getName] in shift order, first flop at scan_in"
+  foreach chain $chain_ids {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set members {}
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        error "scan: chain $chain forks or breaks after [llength $members] flops ([llength $loads] scan loads)"
+      }
+      set load [lindex $loads 0]
+      if {[string match *dbBTerm* $load]} {
+        if {[$load getName] ne "scan_out\[$chain\]"} {
+          error "scan: chain $chain ends at [$load getName]"
+        }
+        break
+      }
+      set inst [$load getInst]
+      lappend members [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    }
+    puts $out "chain $chain [llength $members]"
+    foreach name $members {
+      puts $out $name
+    }
+    puts $out ""
+    puts "scan: chain $chain traced with [llength $members] flops"
+  }
+  close $out
+}

@@ -7,34 +7,119 @@
 # pins go only there, a little inside each mouth.
 set mouth_margin 0.5
 
-proc channel_mouth {row} {
+proc mouth_span {row} {
   global slice_height mouth_margin
-  set low [expr {[row_y $row] + $slice_height + $mouth_margin}]
-  set high [expr {[row_y [expr {$row + 1}]] - $mouth_margin}]
-  return [format "%.3f-%.3f" $low $high]
+  return [list [expr {[row_y $row] + $slice_height + $mouth_margin}] \
+    [expr {[row_y [expr {$row + 1}]] - $mouth_margin}]]
 }
 
-proc thirds {ports} {
-  set count [llength $ports]
-  set first [expr {$count / 3}]
-  set second [expr {2 * $count / 3}]
-  return [list [lrange $ports 0 [expr {$first - 1}]] \
-    [lrange $ports $first [expr {$second - 1}]] [lrange $ports $second end]]
+proc channel_mouth {row} {
+  return [format "%.3f-%.3f" {*}[mouth_span $row]]
 }
 
 # ============================================================================
-# West edge
+# Allocation
 # ============================================================================
 
-# Allocation takes the three channel mouths of the north half. The north
-# strip's mouth, above them, stays free for the commit pins of the next
-# stepping.
-set alloc [get_ports {alloc_valid alloc_ready alloc_id[*] alloc_data[*]}]
-foreach part [thirds $alloc] row {3 4 5} {
-  set_io_pin_constraint -pin_names $part -region left:[channel_mouth $row]
+# Slice s stores payload s and header share s, so its word is a fixed set
+# of allocation bits.
+proc alloc_word {slice} {
+  global alloc_payload_width alloc_share_width alloc_header_lsb
+  set names {}
+  for {set bit 0} {$bit < $alloc_payload_width} {incr bit} {
+    lappend names "alloc_data\[[expr {$slice * $alloc_payload_width + $bit}]\]"
+  }
+  for {set bit 0} {$bit < $alloc_share_width} {incr bit} {
+    lappend names "alloc_data\[[expr {$alloc_header_lsb + $slice * $alloc_share_width + $bit}]\]"
+  }
+  return $names
 }
+
+# Places on the west edge in a channel mouth, lowest first: every M4 and
+# M6 track, less the M6 tracks under the grid's straps in the channel.
+proc mouth_places {row} {
+  lassign [mouth_span $row] low high
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box xMin] == 0} {
+          lappend straps [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
+  }
+
+  set places {}
+  foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+    for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} \
+        {$offset + $track * $pitch <= $high} {incr track} {
+      set y [expr {$offset + $track * $pitch}]
+      set clear 1
+      foreach strap $straps {
+        lassign $strap bottom top
+        if {$y > $bottom - 0.1 && $y < $top + 0.1} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend places [list $y $layer]
+      }
+    }
+  }
+  return [lsort -real -index 0 $places]
+}
+
+# Spreads the ports evenly over the mouth's places, in the given order
+# from south to north.
+proc place_mouth {names row} {
+  set places [mouth_places $row]
+  set count [llength $names]
+  set free [llength $places]
+  if {$count > $free} {
+    error "pins: $count ports for $free places in the mouth above row $row"
+  }
+  set index 0
+  foreach name $names {
+    lassign [lindex $places [expr {int(($index + 0.5) * $free / $count)}]] y layer
+    if {$layer eq "M4"} {
+      place_pin -pin_name $name -layer M4 -location [list 0.042 $y] -pin_size {0.084 0.024}
+    } else {
+      place_pin -pin_name $name -layer M6 -location [list 0.036 $y] -pin_size {0.072 0.032}
+    }
+    incr index
+  }
+  puts [format "pins: %d allocation pins in the mouth above row %d, %.0f%% of its places" \
+    $count $row [expr {100.0 * $count / $free}]]
+}
+
+# Each slice's word enters the mouth of the channel that its own pins
+# face, so it is registered and handed on within a few microns. The south
+# leg's words take the mouth of channel 4-5, which has no slice pins, and
+# run down over the west column on M7. That mouth needs pins closer than
+# the pin placer's spacing, so every allocation pin is placed here.
+set handshake [list alloc_valid alloc_ready {*}[lmap bit {0 1 2 3 4 5 6} {string cat "alloc_id\[$bit\]"}]]
+dict for {row slices} $alloc_mouths {
+  set names {}
+  foreach slice $slices {
+    lappend names {*}[alloc_word $slice]
+    if {$row == $alloc_handshake_row && $slice == [lindex $slices 0]} {
+      lappend names {*}$handshake
+    }
+  }
+  place_mouth $names $row
+}
+
 set reserved_low [expr {$die_height - $north_strip}]
 exclude_io_pin_region -region left:[format "%.3f-%.3f" $reserved_low $die_height]
+
+# ============================================================================
+# Register port, clock and scan
+# ============================================================================
 
 # register port in the south half
 set_io_pin_constraint -region left:[channel_mouth 2] \
@@ -47,7 +132,9 @@ set_io_pin_constraint -region left:[channel_mouth 1] \
 # South and north edges
 # ============================================================================
 
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {cmp_valid[*] cmp_data[*]}]
+# Completion enters below the input strip's fence in the south strip.
+set_io_pin_constraint -region bottom:[format "%.3f-%.3f" {*}$cmp_stretch] \
+  -pin_names [get_ports {cmp_valid[*] cmp_data[*]}]
 
 set_io_pin_constraint -region top:[format "1.0-%.3f" $commit_region] \
   -pin_names [get_ports {commit_mask[*] commit_checkpoint[*] commit_mapping[*]}]
@@ -83,10 +170,8 @@ set record_names {}
 for {set bit 0} {$bit < 192} {incr bit} {
   lappend record_names "lsf_record\[$bit\]"
 }
-spread [lrange $record_names 0 127] M5 [expr {$notch_x + 2.0}] [expr {$die_width - 2.0}] \
-  $notch_y 0.012 0.048
-spread [lrange $record_names 128 191] M4 [expr {$notch_y + 2.0}] [expr {$die_height - 2.0}] \
-  $notch_x 0.012 0.048
+spread [lrange $record_names 0 127] M5 {*}[dict get $record_stretch south] $notch_y 0.012 0.048
+spread [lrange $record_names 128 191] M4 {*}[dict get $record_stretch west] $notch_x 0.012 0.048
 
 # ============================================================================
 # Placement of the pins

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_lib [file join [file dirname [info script]] .. lib]
-foreach script {kit.tcl stage.tcl scan.tcl} {
+foreach script {kit.tcl stage.tcl scan.tcl clock.tcl} {
   source [file join $flow_lib $script]
 }
 
@@ -37,9 +37,17 @@ set_thread_count $threads
 set channel_x   12.0
 set channel_y   11.88
 set north_strip 11.88
+set south_strip [expr {$north_strip + $channel_y}]
 
 set slice_master rob_slice
 set slice_halo   0.54
+
+# lower edge of a row of slices, rows counted from the south
+proc row_y {row} {
+  global south_strip channel_y slice_master
+  set height [ord::dbu_to_microns [[[ord::get_db] findMaster $slice_master] getHeight]]
+  return [expr {$south_strip + ($row - 1) * ($height + $channel_y)}]
+}
 
 # position: column (west or east) and row, counted from the south
 set slice_positions {
@@ -58,6 +66,33 @@ set slice_positions {
 # stretch kept for them in the next stepping.
 set commit_registers u_io.commit_*
 set commit_region    48.0
+
+# Allocation words by slice, and the channel mouth (named by the row below
+# it) through which each slice's word enters. The handshake pins sit
+# between the words of slices 4 and 5.
+set alloc_payload_width 52
+set alloc_share_width   12
+set alloc_header_lsb    416
+set alloc_mouths        {3 {4 5} 4 {0 1 2 3} 5 {6 7}}
+set alloc_handshake_row 3
+
+# Input strips held by fences in bands beside their pins: each allocation
+# strip in the west end of its mouth's channel, the completion strip along
+# the south edge, and the fault-record strips along the notch edges. The
+# legalizer keeps every other cell out of a fence, so the bands are no
+# larger than their strips need.
+set alloc_strip_length 24.0
+set cmp_stretch        {24.0 208.0}
+set cmp_registers      {u_io.cmp_valid_q* u_io.cmp_slot_q* u_io.slice_cmp_*}
+set strip_depth        5.4
+
+# The fault records are fenced in segments of this many registers.
+set record_width   64
+set record_segment 16
+
+# Soft blockages keep logic out of the channels that hold slice pins, east
+# of the allocation strips. Repair and the tree may still put cells there.
+set pin_channel_rows {1 3 5}
 
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -79,7 +114,7 @@ set m9_strap   {width 1.6   spacing 0.8   pitch 21.6 offset 4.0}
 # Placement
 # ============================================================================
 
-set place_density 0.60
+set place_density 0.35
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* *DHLx* *DLLx*}
 set sync_pattern  *sync*
 
@@ -87,8 +122,39 @@ set scan_enable scan_en
 set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The slice clock pins are reached 370 to 390 ps after the clock port and
+# the top's registers 580 to 640 ps after it, so that the slice registers,
+# the slice's own insertion behind its pins, line up with the top's.
+set clock_name               core_clk
+set clock_estimate_layers    {M6 M7}
+set clock_buffers            {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer        BUFx16f_ASAP7_75t_L
+set clock_branch_buffer      BUFx12f_ASAP7_75t_L
+set clock_delay_cell         BUFx4f_ASAP7_75t_R
+set clock_delay_step         20.0
+set clock_max_skew           30
+set clock_aim                605
+set clock_register_insertion {580 640}
+set clock_slice_insertion    {370 390}
+set slice_leaf_reach         80.0
+set slice_clock_report       build/rob_slice/layout/final.clock.rpt
+
+set hold_margin  10
+set setup_margin 10
+
+# ============================================================================
 # Routing
 # ============================================================================
 
-set signal_layers M2-M7
-set clock_layers  M4-M7
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set signal_estimate_layers {M6 M7}
+
+# Each threshold voltage has its own implant layer, so every row gap is
+# filled from the set of its neighbours' flavour.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                FILLERxp5_ASAP7_75t_*}

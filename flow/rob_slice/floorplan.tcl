@@ -45,6 +45,15 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
   -site asap7sc7p5t
 make_kit_tracks
 
+# The macro pins are M4 stubs on a 0.048 um grid from the macro's origin,
+# which puts them half a pitch off the kit's M4 tracks when the macro sits
+# on the core edge. The slice's M4 tracks are laid through the pins, or
+# the router finds no way into them. The top never routes M4 over a slice.
+set m4 [[ord::get_db_tech] findLayer M4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_pitch $macro_track_pitch \
+  -y_offset [format %.3f [expr {fmod($core_margin + $macro_pin_offset, $macro_track_pitch)}]]
+
 set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set synth_utilization [expr {($cell_um2 + $macro_um2) / ($core_width * $core_height)}]

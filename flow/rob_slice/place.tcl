@@ -9,6 +9,11 @@ open_stage floorplan ss
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Design repair skips a net held by case analysis, so the flow leaves the
+# scan enable free and its buffer tree gets repaired. Sign-off holds it
+# in each mode.
+unset_case_analysis [get_ports $scan_enable]
+
 # ============================================================================
 # Global placement
 # ============================================================================
@@ -26,8 +31,13 @@ global_placement -incremental -density $place_density
 # Repair
 # ============================================================================
 
+# Every port gets its own buffer beside the pin, so that the top sees one
+# known load and drive at each pin.
+buffer_ports
+set_dont_touch [get_cells [port_buffers]]
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # ============================================================================

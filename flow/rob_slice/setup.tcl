@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_lib [file join [file dirname [info script]] .. lib]
-foreach script {kit.tcl stage.tcl scan.tcl} {
+foreach script {kit.tcl stage.tcl scan.tcl clock.tcl} {
   source [file join $flow_lib $script]
 }
 
@@ -35,10 +35,12 @@ set core_margin  1.08
 set width_grid   1.728
 set height_grid  0.54
 
-set macro_master fakeregfile_128x64
-set macro_west   *payload*
-set macro_east   *fault*
-set macro_halo   1.08
+set macro_master       fakeregfile_128x64
+set macro_west         *payload*
+set macro_east         *fault*
+set macro_halo         1.08
+set macro_track_pitch  0.048
+set macro_pin_offset   0.060
 
 set macro_pin_band 4.0
 
@@ -63,6 +65,11 @@ set strap_offset {M5 2.0 M6 2.0}
 # ============================================================================
 
 set place_density 0.70
+
+# Repair keeps this share of the slew and load limits in hand, because the
+# extracted wires of long nets come out above the estimate.
+set slew_margin 15
+set cap_margin  15
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* *DHLx* *DLLx*}
 set sync_pattern  *sync*
 
@@ -70,8 +77,31 @@ set scan_enable scan_en
 set scan_chains {{0 clk} {1 clk}}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_name        core_clk
+set clock_wire_layer  M5
+set clock_buffers     {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew    40
+set clock_skew_limit  50
+set clock_delay_cell  BUFx4f_ASAP7_75t_R
+set clock_insertion   {210 250}
+set clock_aim         225
+
+set hold_margin  10
+set setup_margin 10
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 set signal_layers M2-M6
 set clock_layers  M4-M6
+
+# Each threshold voltage has its own implant layer, so every row gap is
+# filled from the set of its neighbours' flavour.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Top global and detailed routing on M2 to M7
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The port budgets follow the built tree, as in the clock tree stage.
+set ::clock_tree_built 1
+open_stage cts {ss ff}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_wire_rc -signal -layers $signal_estimate_layers
+set_wire_rc -clock -layers $clock_estimate_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports $scan_enable]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+global_route -congestion_report_file [file join $flow_dir route.congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $flow_dir route.congestion.rpt]
+estimate_parasitics -global_routing
+report_clock_figures route_global $clock_name
+report_stage route_global
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Decaps and fillers go in before the detailed route, so that the router
+# keeps its wires clear of their metal. The rows under the vertical
+# channel's blockage stay empty, as they did for the taps.
+filler_placement $fill_cells
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match DECAP* [[$inst getMaster] getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "route: $removed fill cells taken out of the vertical channel"
+global_connect
+check_placement
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc [file join $flow_dir route.drc.rpt] -verbose 1
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage route
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $flow_dir route.spef]
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $flow_dir route.spef]
+}
+report_clock_figures route $clock_name
+report_stage route
+report_routing route
