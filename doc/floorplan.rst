@@ -196,7 +196,9 @@ of the spread. At FF the routed insertion is 131.6 ps with 20.5 ps of
 skew. Each delay buffer adds about 22 ps, and the number of them
 follows from the tree that the builder makes (two on an earlier
 placement, whose tree alone came to 185 ps). The final stage stops on
-the same limits as the clock tree stage.
+the same limits as the clock tree stage. Sign-off's clock check reads
+the routed slice at 242.1 ps of mean latency at SS, with 22.5 ps of
+skew over the registers and a clock slew of 27 ps at TT.
 
 2.7 Routing and hand-off
 ------------------------

@@ -38,7 +38,9 @@ then closed as given below.
 figure                          before         after
 =============================== ============== ==============
 macro pins without access       398            0
-router markers, iterations      not routed     244, 6, 1, 0
+router markers at the end       not routed     0 (244, 6, 1
+                                               in the last
+                                               iterations)
 detailed route time             stopped        9 s
 wire length                     none           189,184 um
 =============================== ============== ==============

@@ -61,7 +61,10 @@ def main():
     for name in missing:
         print(f"def_to_gds: {name} has no layout and keeps the pins of its LEF")
 
-    layout.write(args.out)
+    # No write date in the file, so that the same DEF gives the same GDS.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"def_to_gds: wrote {args.out} with top cell {top.name}, {len(drawn)} cells from the libraries")
 
 

@@ -60,16 +60,64 @@ proc clock_mean {clock pins scene} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Mean insertion of the slice's registers at one corner, as the slice's
-# own clock report after routing gives it.
+# Insertion of the slice's registers at one corner, {min max mean}, as the
+# slice's own clock report after routing gives it.
 proc slice_insertion {report corner} {
   set in [open $report]
   set text [read $in]
   close $in
-  if {![regexp -line "^$corner +registers +\[0-9\]+ +\[-0-9.\]+ +\[-0-9.\]+ +(\[-0-9.\]+) " $text -> mean]} {
+  set number {[-0-9.]+}
+  if {![regexp -line "^$corner +registers +\[0-9\]+ +($number) +($number) +($number) " $text -> low high mean]} {
     error "clock: no register insertion at $corner in $report"
   }
-  return $mean
+  return [list $low $high $mean]
+}
+
+# Puts delay cells on the given loads until the measured branch has moved
+# by the wanted time, and returns the new loads. Each step plans the
+# mix of coarse and fine cells that lands nearest the time still wanted,
+# from the delay that each kind of cell last added, and puts in the next
+# cell of that mix, coarse ones first.
+proc clock_delay_by {prefix wanted loads measure} {
+  global clock_delay_cell clock_fine_cell clock_delay_step clock_fine_step
+  set coarse $clock_delay_step
+  set fine $clock_fine_step
+  set start [{*}$measure]
+  set now $start
+  for {set step 0} {$step < 24} {incr step} {
+    set left [expr {$wanted - ($now - $start)}]
+    set best {0 0}
+    set best_error [expr {abs($left)}]
+    for {set fines 0} {$fines <= 3} {incr fines} {
+      set coarses [expr {max(0, int(round(($left - $fines * $fine) / $coarse)))}]
+      set error [expr {abs($left - $coarses * $coarse - $fines * $fine)}]
+      if {$error < $best_error - 0.5} {
+        set best [list $coarses $fines]
+        set best_error $error
+      }
+    }
+    lassign $best coarses fines
+    if {$coarses + $fines == 0} {
+      break
+    }
+    set master [expr {$coarses > 0 ? $clock_delay_cell : $clock_fine_cell}]
+    set cell [clock_delay ${prefix}_$step $master $loads]
+    set loads [list [$cell findITerm A]]
+    estimate_parasitics -placement
+    set before $now
+    set now [{*}$measure]
+
+    # The first cell takes over the old loads, so only later cells show
+    # the delay of a cell that drives one more of its kind.
+    if {$step > 0} {
+      if {$master eq $clock_delay_cell} {
+        set coarse [expr {$now - $before}]
+      } else {
+        set fine [expr {$now - $before}]
+      }
+    }
+  }
+  return $loads
 }
 
 # ============================================================================
@@ -155,25 +203,24 @@ dict for {key leaf} $leaves {
 }
 estimate_parasitics -placement
 
-# The leaves are evened out by delay buffers ahead of the early ones.
 set slice_pins [lmap name $slice_names {string cat $name /clk}]
-for {set round 0} {$round < 4} {incr round} {
+estimate_parasitics -placement
+
+# The leaves are evened out by delay cells ahead of the early ones. This
+# runs again after repair, which can move cells beside the leaves.
+proc balance_leaves {round} {
+  global clock_name slice_pins leaves leaf_pins
+  set block [ord::get_db_block]
   set late [tcl::mathfunc::max {*}[lmap pin $slice_pins {clock_mean $clock_name [list $pin] ss}]]
-  set added 0
   dict for {key leaf} $leaves {
     set pins [lmap iterm [dict get $leaf_pins $key] {string cat [[$iterm getInst] getName] /clk}]
-    set mean [clock_mean $clock_name $pins ss]
-    if {$late - $mean > $clock_delay_step / 2} {
-      set cell [$block findInst [dict get $leaf cell]]
-      clock_delay [dict get $leaf cell]_delay_$round $clock_delay_cell [list [$cell findITerm A]]
-      incr added
-    }
+    set cell [$block findInst [dict get $leaf cell]]
+    clock_delay_by [dict get $leaf cell]_delay_$round \
+      [expr {$late - [clock_mean $clock_name $pins ss]}] [list [$cell findITerm A]] \
+      [list clock_mean $clock_name $pins ss]
   }
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
 }
+balance_leaves 0
 
 # ============================================================================
 # Insertion delay
@@ -181,58 +228,52 @@ for {set round 0} {$round < 4} {incr round} {
 
 # The slice's registers sit the slice's own insertion behind its clock
 # pin, so the top's registers are clocked that much after the slice pins.
-# Delay buffers go on whichever branch is early, and then ahead of both
-# until the registers reach the aim.
+# Delay cells go on whichever branch is early, and then ahead of both
+# until the slice pins reach their aim.
 set registers [lmap pin [clock_sinks $clock_name] {
   expr {[get_full_name $pin] in $slice_pins ? [continue] : [get_full_name $pin]}
 }]
-set offset [slice_insertion $slice_clock_report ss]
+lassign [slice_insertion $slice_clock_report ss] slice_low slice_high offset
 
-proc branch_means {} {
-  global clock_name registers slice_pins
-  return [list [clock_mean $clock_name $registers ss] [clock_mean $clock_name $slice_pins ss]]
+proc top_mean {} {
+  global clock_name registers
+  return [clock_mean $clock_name $registers ss]
 }
 
+proc slice_mean {} {
+  global clock_name slice_pins
+  return [clock_mean $clock_name $slice_pins ss]
+}
+
+set gap [expr {[top_mean] - [slice_mean] - $offset}]
+puts [format "cts: registers %.1f ps, slice pins %.1f ps, gap to the slice insertion %.1f ps" \
+  [top_mean] [slice_mean] $gap]
 set top_loads $tree_roots
 set slice_loads [list [$trunk findITerm A]]
-set last_gap {}
-for {set step 0} {$step < 24} {incr step} {
-  lassign [branch_means] top slice
-  set gap [expr {$top - $slice - $offset}]
-  puts [format "cts: registers %.1f ps, slice pins %.1f ps, gap to the slice insertion %.1f ps" \
-    $top $slice $gap]
-  if {abs($gap) <= $clock_delay_step / 2 || ($last_gap ne {} && $gap * $last_gap < 0)} {
-    break
-  }
-  set last_gap $gap
-  if {$gap < 0} {
-    set cell [clock_delay clk_top_delay_$step $clock_delay_cell $top_loads]
-    set top_loads [list [$cell findITerm A]]
-  } else {
-    set cell [clock_delay clk_slice_delay_$step $clock_delay_cell $slice_loads]
-    set slice_loads [list [$cell findITerm A]]
-  }
-  estimate_parasitics -placement
+if {$gap > 0} {
+  set slice_loads [clock_delay_by clk_slice_delay $gap $slice_loads slice_mean]
+} else {
+  set top_loads [clock_delay_by clk_top_delay [expr {-$gap}] $top_loads top_mean]
 }
 
-set common_loads [concat $top_loads $slice_loads]
-for {set step 0} {$step < 40} {incr step} {
-  lassign [branch_means] top slice
-  puts [format "cts: registers %.1f ps, slice pins %.1f ps, aim %.1f ps" $top $slice $clock_aim]
-  if {$top >= $clock_aim - $clock_delay_step / 2} {
-    break
-  }
-  set cell [clock_delay clk_root_delay_$step $clock_delay_cell $common_loads]
-  set common_loads [list [$cell findITerm A]]
-  estimate_parasitics -placement
-}
+clock_delay_by clk_root_delay [expr {$clock_slice_aim - [slice_mean]}] \
+  [concat $top_loads $slice_loads] slice_mean
+puts [format "cts: registers %.1f ps, slice pins %.1f ps, slice pins aimed at %.1f ps" \
+  [top_mean] [slice_mean] $clock_slice_aim]
+
+# Repair leaves the slice branch and the delay cells as they are.
+set branch_cells [lmap inst [$block getInsts] {
+  expr {[regexp {^clk_(slice|top|root)} [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch $branch_cells
 
 # ============================================================================
 # Constraints after the tree
 # ============================================================================
 
 # The port budgets count from the registers' mean clock arrival, which
-# the constraints find only once the tree is built.
+# the constraints find only once the tree is built. They are read after
+# the estimate, so that the reference register is the one at the mean.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -240,12 +281,57 @@ unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Input budgets count from a register at the mean arrival, and the timer
+# gives that launch no credit for the clock path it shares with the strip
+# registers, so the 5% derates act on the whole insertion. A hold delay
+# cell is therefore the buffer of every input port, beside its pin.
+set hold_cells [get_lib_cells $hold_cell_patterns]
+unset_dont_use $hold_cells
+buffer_ports -inputs -buffer_cell $input_port_cell
+set_dont_use $dont_use
+buffer_ports -outputs
+
+# Repair would take some port buffers out again and leave the port on
+# bare logic.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    lappend port_cells [$inst getName]
+  }
+}
+set_dont_touch $port_cells
+puts "cts: [llength $port_cells] port buffers"
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair
 # ============================================================================
 
+# The hold delay cells are freed for hold repair alone, so that setup
+# repair never picks them.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+unset_dont_touch $branch_cells
+balance_leaves 1
+set branch_cells [lmap inst [$block getInsts] {
+  expr {[regexp {^clk_(slice|top|root)} [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch $branch_cells
 detailed_placement
 check_placement -verbose
 
@@ -258,15 +344,43 @@ report_clock_figures cts $clock_name
 report_stage cts
 save_stage cts
 
-lassign [branch_means] top slice
+proc pin_range {pins} {
+  global clock_name
+  set times [lmap pin $pins {clock_mean $clock_name [list $pin] ss}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The flat spread sets the slice's registers at their pin's arrival plus
+# the slice's own register insertion, against the top's registers.
+set top [top_mean]
+set slice [slice_mean]
+lassign [pin_range $registers] top_low top_high
+lassign [pin_range $slice_pins] pin_low pin_high
+set flat_low [expr {min($top_low, $pin_low + $slice_low)}]
+set flat_high [expr {max($top_high, $pin_high + $slice_high)}]
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    incr hold_count
+  }
+}
 set out [open [file join $flow_dir cts.plan.rpt] w]
 puts $out [format "registers_mean_ps     %.1f" $top]
+puts $out [format "registers_range_ps    %.1f %.1f" $top_low $top_high]
 puts $out [format "slice_pins_mean_ps    %.1f" $slice]
-puts $out [format "slice_insertion_ps    %.1f" $offset]
+puts $out [format "slice_pins_range_ps   %.1f %.1f" $pin_low $pin_high]
+puts $out [format "slice_insertion_ps    %.1f %.1f %.1f" $slice_low $slice_high $offset]
+puts $out [format "flat_range_ps         %.1f %.1f" $flat_low $flat_high]
+puts $out [format "flat_skew_ps          %.1f" [expr {$flat_high - $flat_low}]]
+foreach scene {ss ff} {
+  puts $out [format "hold_%s_wns_ps        %.1f" $scene [worst_slack -min -scene $scene]]
+}
+puts $out "delay_cells           $hold_count"
 puts $out [format "plan_met              %d" [expr {$top >= [lindex $clock_register_insertion 0] &&
   $top <= [lindex $clock_register_insertion 1] && $slice >= [lindex $clock_slice_insertion 0] &&
   $slice <= [lindex $clock_slice_insertion 1]}]]
 close $out
+puts [read [set in [open [file join $flow_dir cts.plan.rpt]]]][close $in]
 lassign $clock_register_insertion least most
 lassign $clock_slice_insertion slice_least slice_most
 if {$top < $least || $top > $most || $slice < $slice_least || $slice > $slice_most} {

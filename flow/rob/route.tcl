@@ -15,12 +15,41 @@ set_wire_rc -clock -layers $clock_estimate_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
+# The input budgets take the register at the mean arrival as reference,
+# which is found only with wires estimated, so the constraints are read
+# again once the wires change.
+proc read_constraints {} {
+  global sdc scan_enable
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $scan_enable]
+}
+
+estimate_parasitics -placement
+read_constraints
+
+# ============================================================================
+# Notch
+# ============================================================================
+
+# The global router takes the bounding box as its grid and would lead
+# wires across the notch, outside the L. Every routing layer is
+# obstructed there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}] \
+  [$die xMax] [$die yMax]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
+}
+
 # ============================================================================
 # Global route
 # ============================================================================
 
 global_route -congestion_report_file [file join $flow_dir route.congestion.rpt] -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -28,13 +57,21 @@ report_worst_slack -min
 # Repair on global routes
 # ============================================================================
 
+# The hold delay cells are free for hold repair alone, as in the clock
+# tree stage.
+set hold_cells [get_lib_cells $hold_cell_patterns]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir route.congestion.rpt]
 estimate_parasitics -global_routing
+foreach scene {ss ff} {
+  puts [format "route: hold at %s %.1f ps on global routes" $scene [worst_slack -min -scene $scene]]
+}
 report_clock_figures route_global $clock_name
 report_stage route_global
 

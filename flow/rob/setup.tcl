@@ -127,7 +127,9 @@ set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 
 # The slice clock pins are reached 370 to 390 ps after the clock port and
 # the top's registers 580 to 640 ps after it, so that the slice registers,
-# the slice's own insertion behind its pins, line up with the top's.
+# the slice's own insertion behind its pins, line up with the top's. The
+# slice pins aim low in their range because the slice's registers reach
+# 255 ps behind the pin and the flat insertion must stay within 640 ps.
 set clock_name               core_clk
 set clock_estimate_layers    {M6 M7}
 set clock_buffers            {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -135,12 +137,19 @@ set clock_root_buffer        BUFx16f_ASAP7_75t_L
 set clock_branch_buffer      BUFx12f_ASAP7_75t_L
 set clock_delay_cell         BUFx4f_ASAP7_75t_R
 set clock_delay_step         20.0
+set clock_fine_cell          BUFx6f_ASAP7_75t_L
+set clock_fine_step          16.0
 set clock_max_skew           30
-set clock_aim                605
+set clock_slice_aim          373
 set clock_register_insertion {580 640}
 set clock_slice_insertion    {370 390}
 set slice_leaf_reach         80.0
 set slice_clock_report       build/rob_slice/layout/final.clock.rpt
+
+# The kit's hold delay cells are barred by the fractional-drive pattern
+# above. They are freed for the input port buffers and for hold repair.
+set hold_cell_patterns {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set input_port_cell    HB4xp67_ASAP7_75t_R
 
 set hold_margin  10
 set setup_margin 10

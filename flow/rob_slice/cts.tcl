@@ -32,14 +32,15 @@ estimate_parasitics -placement
 
 # The tree alone is shorter than the slice's share of the insertion delay.
 # Buffers go on the clock pin's net, ahead of the tree's root, until the
-# mean at SS is within half a buffer of the aim.
+# mean at SS is within half a buffer of the aim. A buffer is taken to add
+# 20 ps until the first one is measured.
 set block [ord::get_db_block]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 1.0}]
 
 set mean [lindex [dict get [report_clock_figures cts_tree $clock_name] ss] 2]
-set stage_delay 16.0
+set stage_delay 20.0
 set delay_cells 0
 while {$mean < $clock_aim - $stage_delay / 2} {
   set port_net [[$block findBTerm clk] getNet]
@@ -52,7 +53,7 @@ while {$mean < $clock_aim - $stage_delay / 2} {
   set mean [lindex [dict get [report_clock_figures cts_delay $clock_name] ss] 2]
   set stage_delay [expr {$mean - $previous}]
   puts [format "cts: delay cell %d, mean insertion %.1f ps at ss" $delay_cells $mean]
-  if {$delay_cells > 8} {
+  if {$delay_cells >= 8 && $mean < $clock_aim - $stage_delay / 2} {
     error "cts: eight delay cells do not reach the insertion aim"
   }
 }

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Slice global and detailed routing on M1 to M6
+# Slice global and detailed routing, fill and checks
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]

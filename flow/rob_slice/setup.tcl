@@ -35,14 +35,13 @@ set core_margin  1.08
 set width_grid   1.728
 set height_grid  0.54
 
-set macro_master       fakeregfile_128x64
-set macro_west         *payload*
-set macro_east         *fault*
-set macro_halo         1.08
-set macro_track_pitch  0.048
-set macro_pin_offset   0.060
-
-set macro_pin_band 4.0
+set macro_master      fakeregfile_128x64
+set macro_west        *payload*
+set macro_east        *fault*
+set macro_halo        1.08
+set macro_pin_band    4.0
+set macro_track_pitch 0.048
+set macro_pin_offset  0.060
 
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -65,13 +64,13 @@ set strap_offset {M5 2.0 M6 2.0}
 # ============================================================================
 
 set place_density 0.70
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* *DHLx* *DLLx*}
+set sync_pattern  *sync*
 
 # Repair keeps this share of the slew and load limits in hand, because the
 # extracted wires of long nets come out above the estimate.
 set slew_margin 15
 set cap_margin  15
-set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* *DHLx* *DLLx*}
-set sync_pattern  *sync*
 
 set scan_enable scan_en
 set scan_chains {{0 clk} {1 clk}}
