@@ -12,6 +12,8 @@ equiv_dir=$3
 sources=$4
 blackboxes=$5
 clocks=$6
+netlist=${7:-}
+removed=${8:-}
 
 # ============================================================================
 # Reference
@@ -29,7 +31,12 @@ for lib in $SS_LIBS $MACRO_LIBS; do
   lib_options+=(--lib "$lib")
 done
 
-"$SYNTHESIS" ref --top "$top" "${lib_options[@]}" "${box_options[@]}" \
+remove_options=()
+for port in $removed; do
+  remove_options+=(--remove-port "$port")
+done
+
+"$SYNTHESIS" ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${remove_options[@]}" \
   --threads "$THREADS" -o "$equiv_dir/ref.v" --findings "$equiv_dir/ref.found" $sources \
   2>&1 | tee "$equiv_dir/ref.log"
 
@@ -68,10 +75,21 @@ if [ "$(wc -w <<<"$clocks")" -gt 1 ]; then
   control_rule=off
 fi
 
+# A routed netlist is proved as a copy without its physical-only cells
+# and with the removed ports as internal wires. The synthesis stages are
+# no hint for it, since scan and repair have changed the netlist.
+candidate="$synth_rel/$top.v"
+hints="hints: ['$synth_rel/stages']"
+if [ -n "$netlist" ]; then
+  python3 scripts/netlist_for_proof.py "$netlist" "$equiv_dir/candidate.v" --internal $removed
+  candidate="$equiv_rel/candidate.v"
+  hints=""
+fi
+
 cat > "$equiv_dir/job.yaml" <<EOF
 input_paths:
   - ['$equiv_rel/ref.v', '$equiv_rel/ref.v.boxes']
-  - ['$synth_rel/$top.v', '$equiv_rel/ref.v.boxes']
+  - ['$candidate', '$equiv_rel/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quoted $SS_LIBS $MACRO_LIBS)
@@ -81,7 +99,7 @@ coarse_cells: true
 clock: $(quoted $clocks)
 control_rule: $control_rule
 constants: {scan_en: 0}
-hints: ['$synth_rel/stages']
+$hints
 threads: $THREADS
 budget_wall_s: 3600
 report_json: '$equiv_rel/report.json'

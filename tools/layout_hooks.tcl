@@ -8,3 +8,10 @@
 proc tree_skew_options {max_skew} {
   return [list -max_skew $max_skew]
 }
+
+# laypnr buffers wires that run over hardened blocks against their
+# neighbours' noise, which no limit of this design asks for. At the top
+# that put tens of thousands of buffers on the global routes.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}

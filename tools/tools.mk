@@ -33,6 +33,11 @@ SS_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
            $(call asap7_logic,SLVT)
 MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_128x64.lib
 
+# The layout's scan swap and repair may pick flops of any threshold, so
+# the proofs of routed netlists read every sequential library.
+SEQ_OTHER_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                  $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
         $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
         $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -64,8 +69,8 @@ endef
 # $(call prove,TOP,SYNTH_DIR,EQUIV_DIR,SOURCES,BLACKBOXES,CLOCKS)
 define prove
 	SYNTHESIS='$(SYNTHESIS)' EQUIVALENCE='$(EQUIVALENCE)' THREADS='$(THREADS)' \
-	SS_LIBS='$(SS_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
-	tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)'
+	SS_LIBS='$(SS_LIBS) $(SEQ_OTHER_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)'
 endef
 
 # ============================================================================
