@@ -115,6 +115,18 @@ $(EQUIV_DIR_rob)/proved.stamp: $(EQUIV_DIR_rob).stamp
 	$(call prove,rob,$(SYNTH_DIR_rob),$(EQUIV_DIR_rob),$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob))
 	cp $< $@
 
+# The routed netlist of each level is proved against the RTL too, with
+# scan_en held at 0 and the scan outputs left out of the comparison.
+.PHONY: equiv-final equiv-final-rob_slice equiv-final-rob
+
+equiv-final: equiv-final-rob_slice equiv-final-rob
+
+equiv-final-rob_slice: build/rob_slice/layout/final.v
+	$(call prove,rob_slice,$(SYNTH_DIR_rob_slice),build/rob_slice/equiv_final,$(SOURCES_rob_slice),$(BLACKBOXES_rob_slice),$(CLOCKS_rob_slice),$<,scan_out)
+
+equiv-final-rob: build/rob/layout/final.v
+	$(call prove,rob,$(SYNTH_DIR_rob),build/rob/equiv_final,$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob),$<,scan_out)
+
 # ============================================================================
 # Testbench
 # ============================================================================
@@ -158,4 +170,13 @@ signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
 
 .PHONY: ci
 
-ci: signoff-design bench synth equiv signoff-early $(FLOW_CI_TARGETS)
+# The routed slice is held to the sign-off command's own layout and timing
+# groups. The top has not been routed yet, so CI takes it as far as
+# placement.
+.PHONY: signoff-routed-rob_slice
+
+signoff-routed-rob_slice: build/rob_slice/layout/final.gds
+	signoff run signoff/rob_slice.toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical --out build/signoff/routed_slice
+
+ci: signoff-design bench synth equiv signoff-early $(FLOW_CI_TARGETS) \
+    signoff-routed-rob_slice equiv-final-rob_slice check-reset check-slvt check-scan checks-fail
