@@ -106,6 +106,7 @@ package rob_model_pkg;
     port_in_t      in_hist[$];
     port_out_t     out_hist[$];
     reg_snapshot_t reg_hist[$];
+    reg_snapshot_t reg_alt[int];
     reset_span_t   resets[$];
 
     // pointers
@@ -125,9 +126,11 @@ package rob_model_pkg;
     bit [ALLOC_W-1:0]  st_data   [GROUPS];
     int                st_serial [GROUPS];
 
-    // drain queues, one a slice
+    // drain queues, one a slice, and the records landed in front of them
     int                dq_count  [SLOTS];
     int                dq_group  [SLOTS][DRAIN_DEPTH];
+    int                land_count [SLOTS];
+    int                land_group [SLOTS][LSF_PORTS];
 
     // decisions and acceptances by cycle
     retire_t           dec_kind        [RING];
@@ -253,8 +256,10 @@ package rob_model_pkg;
         st_data[g]   = '0;
         st_serial[g] = -1;
       end
-      for (int s = 0; s < SLOTS; s++)
-        dq_count[s] = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        dq_count[s]   = 0;
+        land_count[s] = 0;
+      end
       for (int r = 0; r < RING; r++) begin
         dec_kind[r]        = RETIRE_NONE;
         dec_group[r]       = 0;
@@ -510,10 +515,38 @@ package rob_model_pkg;
     // ========================================================================
 
     function void step_edge(int n, port_in_t sent, retire_t kind, int slot);
+      int old_tail;
+      bit old_phase;
+      int old_count;
+
+      old_tail  = tail;
+      old_phase = tail_phase;
+      old_count = count;
       retire_pointers(n, kind, slot);
       accept(n, sent, kind);
       slice_edge(n);
       exp_ready = (n + 1 > holdoff_last) && kind != RETIRE_SPLIT && count < GROUPS;
+
+      // The tail of a split is set one edge after the head, so in cycle D+1
+      // STATUS and POINTERS may still count the old tail and a group
+      // accepted in cycle D.
+      if (kind == RETIRE_SPLIT) begin
+        if (sent.accepted) begin
+          old_tail++;
+          old_count++;
+          if (old_tail == GROUPS) begin
+            old_tail  = 0;
+            old_phase = !old_phase;
+          end
+        end
+        old_count--;
+        reg_alt[n+1] = snapshot();
+        reg_alt[n+1][REG_STATUS][7:0]    = 8'(old_count);
+        reg_alt[n+1][REG_STATUS][8]      = old_count == 0;
+        reg_alt[n+1][REG_STATUS][9]      = old_count == GROUPS;
+        reg_alt[n+1][REG_POINTERS][14:8] = 7'(old_tail);
+        reg_alt[n+1][REG_POINTERS][15]   = old_phase;
+      end
     endfunction
 
     function void advance_head();
@@ -599,39 +632,50 @@ package rob_model_pkg;
       return dec_kind[r] == RETIRE_SPLIT && wrap(g - dec_flush_first[r]) < dec_flush_count[r];
     endfunction
 
+    // A retired group is cleared, and its queue entries killed, at the
+    // edge after the slice's head copy steps past it, which is D+3.
+    function bit retire_cleared(int r, int g);
+      return dec_kind[r] != RETIRE_NONE && dec_group[r] == g;
+    endfunction
+
     function void slice_edge(int n);
-      int r1;
       int r2;
       int kept;
 
-      r1 = ring_slot(n - 1);
       r2 = ring_slot(n - 2);
 
-      // drain queues: write the oldest entry, kill retired and flushed groups
+      // drain queues: write the oldest entry, kill cleared groups, then
+      // take the records ranked in the cycle before
       for (int s = 0; s < SLOTS; s++) begin
         kept = 0;
         for (int e = 1; e < dq_count[s]; e++) begin
-          if (dec_kind[r1] != RETIRE_NONE && dq_group[s][e] == dec_group[r1])
-            continue;
-          if (flushed_by(r2, dq_group[s][e]))
+          if (retire_cleared(r2, dq_group[s][e]) || flushed_by(r2, dq_group[s][e]))
             continue;
           dq_group[s][kept] = dq_group[s][e];
           kept++;
         end
-        dq_count[s] = kept;
+        for (int a = 0; a < land_count[s]; a++)
+          if (!flushed_by(r2, land_group[s][a]) && kept < DRAIN_DEPTH) begin
+            dq_group[s][kept] = land_group[s][a];
+            kept++;
+          end
+        dq_count[s]   = kept;
+        land_count[s] = 0;
+        if (kept > fill_max)
+          fill_max = kept;
       end
 
       if (n >= 1)
         apply_completions(n - 1, r2);
 
-      if (dec_kind[r1] != RETIRE_NONE)
-        clear_group(dec_group[r1]);
+      if (dec_kind[r2] != RETIRE_NONE)
+        clear_group(dec_group[r2]);
       if (dec_kind[r2] == RETIRE_SPLIT)
         for (int j = 0; j < dec_flush_count[r2]; j++)
           clear_group(wrap(dec_flush_first[r2] + j));
 
-      if (acc_kept[r1])
-        write_group(acc_index[r1], acc_data[r1], acc_serial[r1]);
+      if (acc_kept[ring_slot(n - 1)])
+        write_group(acc_index[ring_slot(n - 1)], acc_data[ring_slot(n - 1)], acc_serial[ring_slot(n - 1)]);
     endfunction
 
     // ========================================================================
@@ -654,6 +698,7 @@ package rob_model_pkg;
       int              arrival_group [LSF_PORTS];
       int              arrival_port  [LSF_PORTS];
       int              best;
+      int              free;
       bit [RECORD_W-1:0] record;
 
       sent = in_hist[c];
@@ -681,7 +726,7 @@ package rob_model_pkg;
           key_port[found] = i;
       end
 
-      base = head_at[ring_slot(c)];
+      base = head_at[ring_slot(c + 1)];
       for (int slice = 0; slice < SLOTS; slice++) begin
         arrivals = 0;
         for (int k = 0; k < keys; k++) begin
@@ -712,26 +757,30 @@ package rob_model_pkg;
           end
         end
 
-        // records: oldest group first while the queue has room
+        // Landed records are ranked oldest group first in cycle c+2. The
+        // free entries are the empty ones plus the one written that cycle;
+        // a record of a group cleared by retire at edge c+3 does not compete.
+        free = DRAIN_DEPTH - dq_count[slice] + ((dq_count[slice] > 0) ? 1 : 0);
         while (arrivals > 0) begin
           best = 0;
           for (int a = 1; a < arrivals; a++)
             if (wrap(arrival_group[a] - base) < wrap(arrival_group[best] - base))
               best = a;
           g = arrival_group[best];
-          if (dq_count[slice] < DRAIN_DEPTH) begin
-            record = port_record(sent.lsf_record, arrival_port[best]);
-            dq_group[slice][dq_count[slice]] = g;
-            dq_count[slice]++;
-            st_kind[g][slice] = KIND_LSF;
-            st_code[g][slice] = record[RCAUSE_LSB +: RCAUSE_W];
-            st_addr[g][slice] = record[ADDR_LSB +: ADDR_W];
+          record = port_record(sent.lsf_record, arrival_port[best]);
+          st_kind[g][slice] = KIND_LSF;
+          st_code[g][slice] = record[RCAUSE_LSB +: RCAUSE_W];
+          st_addr[g][slice] = record[ADDR_LSB +: ADDR_W];
+          if (retire_cleared(ring_slot(c), g)) begin
+          end else if (free > 0) begin
+            land_group[slice][land_count[slice]] = g;
+            land_count[slice]++;
+            free--;
             queued++;
-            if (dq_count[slice] > fill_max)
-              fill_max = dq_count[slice];
           end else begin
             st_kind[g][slice] = KIND_REFETCH;
             st_code[g][slice] = CODE_DROPPED;
+            st_addr[g][slice] = '0;
             dropped++;
           end
           arrival_group[best] = arrival_group[arrivals-1];
@@ -810,6 +859,8 @@ package rob_model_pkg;
       for (int m = a; m <= b && m < reg_hist.size(); m++) begin
         held = (addr < 8) ? reg_hist[m][addr[2:0]] : '0;
         if (held == value)
+          return 1;
+        if (addr < 8 && reg_alt.exists(m) && reg_alt[m][addr[2:0]] == value)
           return 1;
       end
       held = (addr < 8 && b < reg_hist.size()) ? reg_hist[b][addr[2:0]] : '0;

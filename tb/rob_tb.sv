@@ -1095,10 +1095,12 @@ module rob_tb;
     stop_at          = cycle + budget;
     while (cycle < stop_at) begin
       keep.delete();
-      foreach (schedule[i])
-        if (schedule[i].forced || schedule[i].serial < 0 ||
-            !(groups[schedule[i].serial].flushed || groups[schedule[i].serial].finished))
+      foreach (schedule[i]) begin
+        if (schedule[i].forced || schedule[i].serial < 0)
           keep.push_back(schedule[i]);
+        else if (!groups[schedule[i].serial].flushed && !groups[schedule[i].serial].finished)
+          keep.push_back(schedule[i]);
+      end
       schedule = keep;
       if (offer_q.size() == 0 && schedule.size() == 0 && core_mode == CORE_RUN &&
           !model.in_reset && model.count == 0 && cycle - last_accept > 6 &&
