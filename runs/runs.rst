@@ -11,15 +11,29 @@ Hold is at FF. Overflow is the global router's, and DRC the detailed
 router's count. Area is the standard-cell and macro area in um2. A dash
 means that the stage did not produce the figure.
 
-==== ============================ =========== ========= ========= ====== ======== ===== ========
-id   run                          stage       WNS       TNS       hold   overflow DRC   area
-==== ============================ =========== ========= ========= ====== ======== ===== ========
-1    slice synthesis, 96 groups   synthesis   -138.6    -         -      -        -     2,760
-2    top synthesis, 96 groups     synthesis   5.0       -         -      -        -     717
-3    slice synthesis, 120 groups  synthesis   -136.9    -         -      -        -     3,106
-4    top synthesis, 120 groups    synthesis   -2.1      -         -      -        -     736
-==== ============================ =========== ========= ========= ====== ======== ===== ========
+== ============================ ============ ====== ======== ====== ======== === =====
+id run                          stage        WNS    TNS      hold   overflow DRC area
+== ============================ ============ ====== ======== ====== ======== === =====
+1  slice synthesis, 96 groups   synthesis    -138.6 -        -      -        -   2,760
+2  top synthesis, 96 groups     synthesis    5.0    -        -      -        -   717
+3  slice synthesis, 120 groups  synthesis    -136.9 -        -      -        -   3,106
+4  top synthesis, 120 groups    synthesis    -2.1   -        -      -        -   736
+10 slice placement              placement    41.6   0        -      0        -   3,510
+11 slice clock tree, root delay clock tree   14.7   0        10.0   -        -   3,626
+12 slice route, macro pins      route        20.2   0        8.4    0        0   3,702
+13 slice port buffers           final        26.8   0        9.2    0        0   3,741
+30 top placement baseline       placement    40.6   0        -      8%       -   2,562
+31 top pins by slice, fences    placement    -386.4 -126,024 -      19%      -   2,607
+32 top fences released          placement    50.8   0        -      4%       -   1,985
+33 top density 0.35             placement    45.5   0        -      1 edge   -   -
+34 top clock tree               clock tree   45.7   0        -98.3  -        -   2,351
+35 top first global route       global route -77.0  -        -107.5 10%      -   -
+== ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
 ideal clocks. Synthesis's own layout estimate met the period at both
-levels in runs 1 to 4.
+levels in runs 1 to 4. The top's areas are its own standard cells only,
+and its overflow column gives the share of the die over comfortable
+capacity at global route. Run 35 was stopped before detailed routing.
+The slice's whole sign-off run on commit de41c85 passed 25 checks and
+failed mutants (50% of 30), gate simulation and record.
