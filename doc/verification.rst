@@ -1,0 +1,251 @@
+==========================================================
+ROB-G96 reorder buffer: verification
+==========================================================
+
+1 Testbench
+===========
+
+The top-level testbench ``rob_tb`` drives ``rob`` (instance ``dut``)
+at its ports only. It was written from the specification and the
+interface description, without the RTL's internals. It has three
+parts.
+
+* A stimulus generator offers groups on the allocation port, plans the
+  completions of every accepted group (latency, port, fault, refetch,
+  several ports on one micro-op, repeats, completions for slots that
+  are not live and for indices that are not allocated) and runs the
+  register port as a four-phase requester on ``reg_clk``.
+* The reference model ``rob_model_pkg::rob_model`` follows the
+  specification cycle by cycle and predicts every commit, redirect,
+  ``alloc_ready``, ``alloc_id`` and register value.
+* A stimulus tracker checks each commit and redirect against what was
+  sent, independently of the model.
+
+``clk`` runs at the period given by ``+period_ns`` (0.952 ns when it is
+absent) and ``reg_clk`` at 5 ns, with a start phase taken from
+``+seed`` so that runs see different alignments of the two clocks. Both
+resets are asserted at time 0. Inputs are changed and outputs are read
+a quarter period after each rising edge, as at a real port. Input data
+that the block must ignore (payload fields beyond the mapping and PC
+offset, completion data of idle ports, fault records of ports without a
+fault, register fields while ``reg_req`` is low) is random in every
+cycle.
+
+The model runs three cycles behind the testbench, so that the commit
+port of a decision made in cycle D is already known when cycle D is
+taken. This lets the model follow a throttle write, whose cycle is not
+visible at the ports, and a reset, whose effect on the outputs starts a
+few cycles after ``rst_n`` falls.
+
+Every run ends with exactly one line ``BENCH PASS`` or ``BENCH FAIL``.
+A run fails on any mismatch, on a drain that does not empty the ROB, on
+a register transfer without ``reg_ack`` within 60 reg_clk cycles, and on
+a watchdog at 60,000 core cycles. Checks start after the first release
+of the core domain, so a random start state is never judged.
+
+2 Checks
+========
+
+The rules that the scoreboard checks, and where they come from, are
+given below.
+
+=============================================== =====================================================
+rule                                            source
+=============================================== =====================================================
+commit mask, checkpoint and mapping of every    specification sections 3.4 and 6.2
+committed slot, in order
+redirect PC, cause and checkpoint of every      specification sections 3.4 and 6.2
+split
+retire decision in the exact cycle of the       specification sections 4.3, 4.4 and 6.1
+decision table, visible at D+3 (5 cycles
+after the last completion for the oldest group)
+``alloc_ready`` in every cycle, ``alloc_id``    specification section 4.2, interface section 2
+whenever ``alloc_ready`` is high
+hold-off: ``alloc_ready`` low in D+1 to D+7     specification section 6.3, interface section 5
+and high in D+8 when nothing else holds it
+completion outcomes where ports meet on one     specification section 5.2, interface section 3
+micro-op, already done, not live, not allocated
+throttle gap, and a write that takes effect     specification section 6.4, interface section 4
+while groups retire
+register read values                            interface section 6.2
+outputs low during the core reset, from 12      interface section 7
+cycles after ``rst_n`` falls until the release
+``reg_ack`` low while either domain is in       specification section 8.2, interface section 6.3
+reset; ``reg_rdata`` stable while ``reg_ack``
+is high; a request pending across a core reset
+served after it
+a constant release latency after ``rst_n``      interface section 7
+rises
+=============================================== =====================================================
+
+The stimulus tracker adds these assertions, which use no part of the
+model:
+
+* no micro-op whose first completion carried fault or refetch is ever
+  committed;
+* every commit carries the mappings and checkpoint allocated for its
+  group, and a commit that matches a flushed group is reported as such;
+* no group accepted in or after a split's decision cycle commits;
+* a group splits at its lowest live slot that stopped, with every older
+  live slot completed, and commits whole otherwise;
+* no group retires before each live slot has completed.
+
+3 Runs
+======
+
+The runs are the plusargs entries of ``design.json``. Each is listed
+below with what it covers, the review finding or interface rule that it
+answers and the figure that it prints.
+
+====================== ================================================ ==================== ===================================
+run                    covers                                           finding or rule      figure
+====================== ================================================ ==================== ===================================
+``test=workload``      a group offered every cycle for 3,100 cycles,    specification 4.3,   ``retired_groups_per_kcycle``,
+                       eight completions a cycle, no stops; then 40     4.5; power activity  ``completion_to_commit_cycles``
+                       groups one at a time with completion delays of
+                       0 to 11 cycles
+``test=stops``         execution faults on ports 0 to 8, load-store     R1, R2,              ``fault_to_redirect_cycles``
+                       faults on ports 9 to 11, refetch on every port,  specification 4.4
+                       fault with refetch, splits at slots 0 and 7 and
+                       below slots that are not live; two stops in the
+                       head group with the older last; three records
+                       for one slot in one cycle in three port orders;
+                       a fault at window offsets 0 (50 cycles late),
+                       1, 2 and 4, and near the cycle in which the
+                       group becomes the head, on indices whose fault
+                       words hold an earlier occupant's record
+``test=reuse``         occupancies 0 to 3 after reset, after a drain    R3
+                       at heads 41, ``GROUPS-1`` (wrap) and
+                       ``GROUPS-2``, and after a core reset; every
+                       index on the way held a committed group
+``test=flush``         a split with the drain queue full, a group       R4, R5
+                       offered in the decision cycle, and the same
+                       indices allocated at D+8; allocation offered in
+                       every cycle around splits at several depths;
+                       a split with the ROB full
+``test=overflow``      three records a cycle for one slot over six      R4, interface 3
+                       cycles, oldest on the highest and on the lowest
+                       port; the queue held full by younger records,
+                       then an older record; a long stretch with 35%
+                       load-store faults
+``test=regport``       every address after reset and after writes;      interface 6.2,
+                       occupancy, pointers and full; throttle gaps 1,   specification 6.4
+                       3, 17 and 255; throttle writes while groups
+                       retire in every cycle; fault registers after
+                       each stop kind
+``test=collide``       several ports on one micro-op (fixed and random  interface 3, 2
+                       sets); a repeat of a done micro-op; slots not
+                       live and indices not allocated, later
+                       allocated; completions of flushed micro-ops in
+                       every cycle from D-1 to D+7; allocation at full
+                       in the cycle of a whole retire and of a split
+``test=reset_core``    ``rst_n`` for 32 cycles three times in           R6, interface 6.3, 7
+                       mid-traffic with transfers in flight; a core
+                       reset in every reg_clk cycle of a THROTTLE
+                       write and of a STATUS read; a request raised
+                       during the reset; an allocation offer and a
+                       read in the first cycle after each reset
+``test=reset_reg``     ``reg_rst_n`` for 8 cycles in mid-traffic; in    R6, interface 6.3
+                       every cycle of a write and of a read; a request
+                       raised during the reset; a read in the first
+                       cycle after it
+``test=reset_both``    both resets together in mid-traffic and in every R6
+                       cycle of a transfer; one reset inside the other
+``test=random +seed=1``, episodes of random traffic: allocation rate,   all of the above
+``+seed=2``            live masks with groups of no live slot, latency,
+                       long waits, every stop kind, record bursts,
+                       several ports, repeats, stray completions,
+                       register reads, throttle writes, one core reset
+                       and one reg_clk reset; the head held to fill
+                       the ROB
+====================== ================================================ ==================== ===================================
+
+4 Results
+=========
+
+The figures measured by the runs on the RTL (``GROUPS`` = 120) are given
+below against the specification's limits.
+
+=============================== ======== ===========
+figure                          measured limit
+=============================== ======== ===========
+``retired_groups_per_kcycle``   1000     at least 1000
+``completion_to_commit_cycles`` 5        at most 6
+``fault_to_redirect_cycles``    5        at most 5
+=============================== ======== ===========
+
+The twelve runs take about 8 s together in the sign-off build, against
+the 40 s allowed. All twelve also pass in the event-driven simulator,
+in four states and from random start states of ``rob``. The scoreboard
+was seen to fail once on a planted bad expectation (one mapping bit of
+one commit inverted in a copy of the model): the workload run reported
+the mismatch and ended with ``BENCH FAIL``.
+
+5 Model decisions
+=================
+
+The specification leaves some points open. The readings that the model
+takes are listed here, so that a change of the specification changes the
+model in one place.
+
+* Decision timing is exact for every group, as the decision table of
+  section 6.1 gives it. The interface's "at the earliest" for a group
+  that is not the oldest is read as the effect of that table, not as
+  freedom to retire later.
+* A throttle gap of G holds the next retire until G cycles without a
+  retire have passed, so retires are G+1 cycles apart. A split and the
+  retire of a group without live slots start the gap as well.
+* ``RETIRED`` counts every retire decision: whole commits, splits and
+  groups without live slots.
+* ``alloc_id`` is checked in every cycle in which ``alloc_ready`` is
+  high, because it never depends on ``alloc_valid``.
+* A completion in the cycle in which its group is accepted is taken as
+  one for a group not yet allocated. The testbench never sends one.
+* Where several ports hit one micro-op, the lowest-numbered port with
+  fault or refetch set decides, even when a lower port hits it without
+  either.
+* A register read is performed in an unknown core cycle of its
+  transfer, so every value that the register held from 4 cycles before
+  ``reg_req`` rose until ``reg_ack`` was seen is accepted. Across a core
+  reset, a read acknowledged after the release must give a value held
+  after it. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
+  still count the old tail.
+* The core domain's outputs are held low from 12 cycles after ``rst_n``
+  falls (synchronizer, reset pipeline and output registers). Before
+  that, commits and redirects must be the predicted ones or none, and
+  once one is missing no later one may appear. ``reg_ack`` must be low
+  from the fifth reg_clk cycle after ``rst_n`` falls until the release,
+  and ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
+  ``reg_rst_n``.
+* The release after ``rst_n`` rises is not given a length. It is 8
+  cycles, and the testbench requires the same length for every reset of
+  a run.
+* After a reg_clk reset that cuts a THROTTLE write, either value is
+  accepted until the next read of ``THROTTLE`` settles it.
+* A dropped record cannot be seen at the ports. The oldest record that
+  lands in a cycle always finds an entry, because the entry written to
+  the macro in that cycle is free, so a dropped record belongs to a
+  group younger than a load-store stop kept in the same cycle, and that
+  group is flushed first. The interface's row for a record that finds
+  the queue full, and its advice to hold the queue full with four
+  younger records, therefore lead to no refetch with code 1 at the
+  ports. The model applies the drop rule of specification section 5.4,
+  and the overflow run checks that the oldest record is kept.
+
+6 Not covered
+=============
+
+* Group counts other than the package's ``GROUPS`` (48 and 96 in the
+  design review's test of R3). The testbench takes ``GROUPS`` from the
+  package and needs no change, but sign-off runs one value.
+* The 32-bit wrap of ``RETIRED`` and ``FLUSHES``.
+* Every throttle value; the runs use 0 to 17, a random upper byte on
+  writes, and 255 for two groups.
+* A completion presented in the cycle of its group's acceptance, and a
+  completion of a flushed micro-op after D+7, which the specification
+  leaves out.
+* Refetch code 1 at the ports, which cannot occur (section 5).
+* Scan shift and the ``shift`` mode, which the project's scan
+  simulation covers.
+* Inputs that change while ``clk`` is low. The testbench changes them
+  after the rising edge only.
