@@ -139,7 +139,7 @@ bench: $(BENCH_RUNS)
 # after those plusargs.
 # Runs that fail in this simulator and are listed in signoff/pending are
 # still run and reported, as listed misses, so that CI goes on.
-BENCH_MISSES := test_random_seed_1
+BENCH_MISSES :=
 
 $(BENCH_RUNS): bench-%:
 	@if echo ' $(BENCH_MISSES) ' | grep -q ' $(call bench_name,$*) '; then \

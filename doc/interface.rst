@@ -61,9 +61,11 @@ fault and refetch both set                  fault
 =========================================== =================================================
 
 The drain queue of each slot has four entries and writes one record a
-cycle. Its fill level is not visible at the ports, so a test of a
-dropped record must hold the queue full by sending records for four
-younger groups of the same slot in the cycles before.
+cycle. A dropped record always belongs to a group younger than a record
+of the same slot kept in the same cycle, because the oldest record that
+lands in a cycle always finds an entry. That older group then stops
+with a load-store cause and is split first, so the dropped micro-op is
+flushed and refetch code 1 is never seen at the ports.
 
 4 Retire and commit
 ===================

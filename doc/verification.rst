@@ -93,7 +93,7 @@ model:
 3 Runs
 ======
 
-The runs are the plusargs entries of ``design.json``. Each is listed
+The runs are the plusargs entries of the design description. Each is listed
 below with what it covers, the review finding or interface rule that it
 answers and the figure that it prints.
 

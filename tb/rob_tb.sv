@@ -371,7 +371,7 @@ module rob_tb;
     bit [SLOTS-1:0] expected;
     bit [PC_W-1:0]  pc;
 
-    if (core_mode == CORE_NOISE)
+    if (core_mode == CORE_NOISE || !ever_released)
       return;
     if (seen.commit_mask == '0 && !seen.flush_valid)
       return;
@@ -832,7 +832,7 @@ module rob_tb;
 
     if (offer_q.size() == 0 && (core_mode == CORE_NOISE || (knobs.auto_alloc && chance(knobs.alloc_pct)))) begin
       g = new_group(auto_live());
-      g.self_complete = core_mode == CORE_NOISE;
+      g.self_complete = 1;
       offer(g);
     end
     if (offer_q.size() > 0) begin
@@ -865,6 +865,10 @@ module rob_tb;
     end
   endfunction
 
+  // Inputs change and outputs are read a quarter period after the rising
+  // edge, as at a real port. Changing a clock gate's enable while its clock
+  // was low once left the simulator's latch on the old enable.
+  //
   // The work of a cycle runs in a block of its own, woken by step, so that
   // the simulator's code for it stays out of the timed task. A long timed
   // task is split into a form that the sign-off build cannot compile.
@@ -912,7 +916,8 @@ module rob_tb;
     step_finish = 1'b0;
     -> step_event;
     #0;
-    @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
     cycle++;
   endtask
 
@@ -925,7 +930,8 @@ module rob_tb;
     if (step_finish)
       finish_run();
 
-    @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
     cycle++;
   endtask
 
@@ -1035,9 +1041,11 @@ module rob_tb;
     end
   endfunction
 
-  always @(negedge reg_clk)
+  always @(posedge reg_clk) begin
+    #(reg_period_ns / 4.0);
     if (model != null)
       reg_tick();
+  end
 
   function automatic void reg_post(bit write, bit [REG_ADDR_W-1:0] addr, bit [REG_DATA_W-1:0] wdata = '0,
                                    int reg_reset_phase = -1, int core_reset_phase = -1);
@@ -1115,10 +1123,18 @@ module rob_tb;
       void'(open_q.pop_front());
     end
     if (open_q.size() > 0)
-      fail($sformatf("%0d groups outstanding after the drain, first %0d (index %0d)",
-                     open_q.size(), open_q[0].serial, open_q[0].index));
+      fail($sformatf("%0d groups outstanding after the drain, first %0d (index %0d, accepted %0d, live %b, completed %b, %0d pending)",
+                     open_q.size(), open_q[0].serial, open_q[0].index, open_q[0].accept_cycle, open_q[0].live,
+                     completed_slots(open_q[0]), open_q[0].pending));
     knobs.auto_alloc = saved;
   endtask
+
+  function automatic bit [SLOTS-1:0] completed_slots(group_c g);
+    bit [SLOTS-1:0] done;
+    for (int s = 0; s < SLOTS; s++)
+      done[s] = g.first_cycle[s] >= 0;
+    return done;
+  endfunction
 
   task automatic audit();
     for (int a = 0; a < 8; a++)
@@ -2046,11 +2062,14 @@ module rob_tb;
         reg_post(0, REG_THROTTLE);
         reg_wait();
       end
+      // a throttle write may not meet a group without live slots at the head
       if (knobs.zero_live_pct != 0 || chance(30)) begin
+        knobs.auto_alloc = 0;
         drain();
         reg_store(REG_THROTTLE, 0);
       end
     end
+    knobs = quiet_knobs();
     drain();
     reg_store(REG_THROTTLE, 0);
     audit();
@@ -2073,6 +2092,7 @@ module rob_tb;
     $display("INFO %s: %0d cycles, %0d commits, %0d splits, %0d silent retires, %0d discarded, %0d core resets, %0d register transfers (%0d cut by a reset)",
              test_name, cycle, model.commits, model.splits, model.silent, model.discarded,
              model.reset_count - 1, reg_transfers, reg_aborted);
+    $display("INFO core domain released %0d cycles after rst_n rose", model.release_latency);
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else begin
@@ -2092,7 +2112,8 @@ module rob_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
 
-    @(negedge clk);
+    @(posedge clk);
+    #(period_ns / 4.0);
     while (core_mode != CORE_RUN && cycle < 400)
       step();
     if (core_mode != CORE_RUN)

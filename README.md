@@ -82,12 +82,10 @@ folder `build/` may be a link to a cache folder.
 
 - The top is not routed: hold at its input strips (-98 ps at FF after
   the tree) and its global route are being worked on.
-- Mutant scores are open: 70% of 30 and 45% of 20 in control logic at
+- Mutant scores are open: 67% of 30 and 60% of 20 in control logic at
   the top, 50% of 30 at the slice (limits 85% and 70%). The survivors
   sit in the flush and retire kills of the drain queue and window, the
   drop path and the pointers' last-group test, and need better tests.
-- The random run with seed 1 fails in the project's own simulator on a
-  case the model does not predict; it passes in the sign-off simulator.
 - The placed top has 3.7% of its rows beyond the tap distance (limit
   2%) where the vertical channel is blocked.
 - Gate simulation stops on the retire unit's window assertion before
