@@ -276,14 +276,14 @@ The sizes are given below.
 =================================================== ===================
 quantity                                            value (um)
 =================================================== ===================
-slice outline                                       119.232 x 41.580
+slice outline                                       124.416 x 43.200
 vertical channel and east strip                     12.000
 horizontal channels (44 rows)                       11.880
 north strip                                         11.880
 south strip                                         23.760
-bounding box                                        262.464 x 344.520
-notch                                               x from 131.232,
-                                                    y from 172.260
+bounding box                                        272.832 x 354.240
+notch                                               x from 136.416,
+                                                    y from 177.120
 =================================================== ===================
 
 The widths keep every slice on the M5 pitch across, so the slice pins
@@ -300,14 +300,14 @@ rows shares the channel between them for its pins.
 position                  x (um)     y (um)     orientation content
 ========================= ========== ========== =========== ==============
 west column, row 1        0          23.760     R0          ``u_slice_0``
-west column, row 2        0          77.220     MX          ``u_slice_1``
-east column, row 1        131.232    23.760     R0          ``u_slice_2``
-east column, row 2        131.232    77.220     MX          ``u_slice_3``
-west column, row 3        0          130.680    R0          ``u_slice_4``
-west column, row 4        0          184.140    MX          ``u_slice_5``
-west column, row 5        0          237.600    R0          ``u_slice_6``
-west column, row 6        0          291.060    MX          ``u_slice_7``
-east column, row 3        131.232    130.680    (none)      top logic
+west column, row 2        0          78.840     MX          ``u_slice_1``
+east column, row 1        136.416    23.760     R0          ``u_slice_2``
+east column, row 2        136.416    78.840     MX          ``u_slice_3``
+west column, row 3        0          133.920    R0          ``u_slice_4``
+west column, row 4        0          189.000    MX          ``u_slice_5``
+west column, row 5        0          244.080    R0          ``u_slice_6``
+west column, row 6        0          299.160    MX          ``u_slice_7``
+east column, row 3        136.416    133.920    (none)      top logic
 ========================= ========== ========== =========== ==============
 
 The top logic's north-west corner is the inner corner of the L.
@@ -363,6 +363,10 @@ and the handshake
                            west                              by hand apart
 ========================== ========= ================ ====== ======= =====
 
+The fault-record pins stand 0.1 um inside the notch's edges. The router
+takes the notch for an obstruction, and a pin on the edge itself breaks
+its end-of-line spacing.
+
 The west edge north of the allocation pins (the north strip's mouth) is
 kept free of pins. The 190 commit output registers are held by a region
 in the west 48 um of the north strip, and the commit pins take the same
@@ -390,13 +394,14 @@ M8         1.6          21.6         horizontal mesh
 M9         1.6          21.6         vertical mesh, supply pins
 ========== ============ ============ ====================================
 
-Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9
-one of 0.114 um, because the default via arrays break the kit's via
-spacing. The static drop is shared as 1.0% in the slice and 2.0% in the
+The M8 and M9 straps of the two rails stand 1.0 um apart, which the
+kit asks of wires over 1 um wide on a long parallel run. Vias from M6
+to M7 use a cut pitch of 0.078 um and vias from M8 to M9 one of
+0.114 um, because the default via arrays break the kit's via spacing. The static drop is shared as 1.0% in the slice and 2.0% in the
 top.
 
 The mesh is fed at bumps, each a 16 um pad over one M9 strap of its
-rail. VDD straps lie at x = 6.4 + 21.6k um and VSS straps at
+rail. VDD straps lie at x = 6.6 + 21.6k um and VSS straps at
 x = 4.0 + 21.6k um. The bumps of each rail stand on every second strap
 of that rail and 43.2 um apart along it, and the two rails are staggered
 by half that pitch both ways. The positions are given below, with those
@@ -405,7 +410,7 @@ whose pad would reach the notch left out.
 ====== =========================== =========================== =======
 rail   x (um)                      y (um)                      bumps
 ====== =========================== =========================== =======
-VDD    6.4 + 43.2i, i = 0 to 6     21.6 + 43.2j, j = 0 to 7    40
+VDD    6.6 + 43.2i, i = 0 to 6     21.6 + 43.2j, j = 0 to 7    40
 VSS    25.6 + 43.2i, i = 0 to 5    43.2 + 43.2j, j = 0 to 7    33
 ====== =========================== =========================== =======
 
@@ -476,6 +481,13 @@ these points:
 - The placement density is 0.35, which spreads the next-head loop and
   the flush-mask generator along channel 2-3.
 
+The global router takes the bounding box as its grid, so every routing
+layer is obstructed over the notch. Repair runs on the first global
+routes, every net is then routed anew, and a second repair runs on those
+routes and updates them in place. The row under the notch's south edge
+holds no cell, because its ground rail lies on the die edge, where the
+grid puts no via.
+
 Holding the loop, pointers and flush mask at the inner corner was tried
 and gave twice the congestion, because the flush mask and the slices'
 retire outputs then crossed the vertical channel twice. The global route
@@ -491,25 +503,47 @@ behind the pin, so the slice pins are taken off the clock while the
 tree of the top's registers is built, and get a branch of their own: a
 trunk buffer in channel 2-3 over the clock pins' column, a leaf buffer
 in each channel between the two slices that face it, and a buffer half
-way to the far leaves. Delay buffers even out the leaves, then go on
-the early branch until the top's registers are the slice's insertion
-after the slice pins, and then ahead of both until the registers reach
-the aim. The figures are given below, at SS.
+way to the far leaves. Delay cells even out the leaves, then go on the
+early branch until the top's registers are the slice's insertion after
+the slice pins, and then ahead of both until the slice pins reach their
+aim. The delay cells are ``BUFx4f`` (RVT, about 21 ps at SS) and
+``BUFx6f`` (LVT, about 16 ps), mixed so that each branch lands within a
+few picoseconds. The branch and the delay cells are kept out of repair,
+and the leaves are evened out again after it. The figures are given
+below, at SS.
 
 =================================== ================ ====================
 quantity                            plan (ps)        derivation
 =================================== ================ ====================
 insertion to the top's registers    580 to 640       architecture
-aim for the top's registers         605              middle of the range
-slice registers behind the pin      232 to 243       slice's clock report
-insertion to the slice clock pins   370 to 390       605 less the above
+slice registers behind the pin      233.6 to 255.2   slice's clock report
+aim for the slice clock pins        373              low in 370 to 390
+aim for the top's registers         609.7            373 + 242.7 - 6
 skew over the top's registers       30               tree builder's bound
 =================================== ================ ====================
 
-The tree's cells are LVT, which keeps the register tree alone at about
-460 ps, under the aim. The reg_clk tree is built by the tree builder
+The slice pins aim low in their range because the slice's registers
+reach 255.2 ps behind the pin and the flat insertion must stay within
+640 ps. The top's registers are aimed 6 ps ahead of the mean of the
+slice's registers (242.7 ps behind the pin) for the same reason. The
+tree's cells are LVT, which keeps the register tree alone at about
+350 ps, under the aim. The reg_clk tree is built by the tree builder
 alone. The flat skew over the top's and the slices' registers is
 measured by the project's own script.
+
+3.9 Hold at the ports
+---------------------
+
+Port budgets count from the clock pin of the register nearest the mean
+arrival, and the timer gives that launch no credit for the clock path
+that it shares with the capturing register. The 5% derates then act on
+the whole insertion of about 615 ps, so an input path needs about 85 ps
+of delay at SS and 65 ps at FF. Every input port therefore gets the
+kit's hold delay cell ``HB4xp67`` (RVT) as its port buffer, and hold
+repair may use ``HB1xp67`` to ``HB4xp67``. These cells are barred for
+every other step by the fractional-drive pattern of the dont-use list.
+The constraints are read again after each new wire estimate, so that the
+reference register is the one at the mean.
 
 4 Results at placement
 ======================
@@ -536,3 +570,36 @@ place is the west mouth of the channel between rows 3 and 4, where a
 third of the allocation pins enter beside the allocation pins of
 ``u_slice_4`` and ``u_slice_5``, and the next is the inner corner, where
 the vertical channel meets the same channel.
+
+5 Results of the routed top
+===========================
+
+The top is routed on M2 to M7 without overflow in its last global route
+and with no marker left by the detailed router. Its figures by stage are
+given below. Setup is at SS and hold at SS and FF with the flow's 10 ps
+margin, in ps. Placement is timed with ideal clocks, and the routed
+figures are on extracted parasitics.
+
+============== ========= ===== ======== ======== ======== ========== ========
+stage          setup WNS TNS   hold SS  hold FF  cells    cell area  run time
+                                                          (um2)      (s)
+============== ========= ===== ======== ======== ======== ========== ========
+placement      +48.2     0     -9.8     -        18,051   2,019.1    20
+clock tree     +24.8     0     +21.6    +6.7     20,011   2,146.6    9
+global route   -2.1      -5.3  +28.4    +10.6    19,639   2,009.5    23
+detailed route +18.8     0     +27.7    +10.1    19,639   2,009.5    682
+============== ========= ===== ======== ======== ======== ========== ========
+
+The detailed route leaves 616,029 um of wire, 38% of it on M7. The global
+route puts 8% of the die over the router's comfortable capacity, with the
+worst place (202%) at the west mouth of channel 3-4. The clock tree stage
+adds the input port buffers (899 ``HB4xp67``) and hold repair's delay
+cells. Placement is timed with ideal clocks and its hold is repaired
+after the tree.
+
+The routed clock at SS puts the top's registers at 593.6 to 612.9 ps and
+the slice clock pins at 368.9 to 375.0 ps. With the slice's own 233.6 to
+255.2 ps behind the pin, the slice's registers are at 602.5 to 630.2 ps,
+so the flat range is 593.6 to 630.2 ps (36.6 ps). At FF the flat range is
+318.7 to 348.7 ps. These flat figures are estimates from the stages'
+reports.

@@ -84,7 +84,7 @@ $(eval $(call layout_stage,rob,floorplan,,$(TOP_FLOORPLAN_IN)))
 $(eval $(call layout_stage,rob,place,floorplan,$(TOP_DIR)/floorplan.stamp))
 $(eval $(call layout_stage,rob,cts,place,$(TOP_DIR)/place.stamp))
 $(eval $(call layout_stage,rob,route,cts,$(TOP_DIR)/route.stamp))
-$(eval $(call layout_stage,rob,final,route,$(TOP_DIR)/final.stamp))
+$(eval $(call layout_stage,rob,final,route,$(TOP_DIR)/route.stamp))
 
 # ============================================================================
 # Slice hand-off
@@ -201,7 +201,7 @@ FLOW_CI_TARGETS := place check-floorplan check-floorplan-bad rob_slice-final
 # Picture
 # ============================================================================
 
-doc/images/rob_placed.png: scripts/layout_image.tcl $(TOP_DIR)/place.def $(SLICE_DIR)/rob_slice.lef
+doc/images/rob_placed.png: scripts/layout_image.tcl $(TOP_DIR)/final.def $(SLICE_DIR)/rob_slice.lef
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ \
 	  IMAGE_LEFS=$(SLICE_DIR)/rob_slice.lef $(IMAGE_TOOL) -exit -no_init scripts/layout_image.tcl

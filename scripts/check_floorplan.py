@@ -16,6 +16,7 @@ KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 MAX_CHANNEL_UM = 12.0
 UTILIZATION_TOLERANCE = 0.01
 EPSILON = 0.002
+PIN_INSET = 0.1
 
 # Edges of the top's ports, as the specification gives them.
 TOP_PIN_EDGES = [
@@ -369,9 +370,11 @@ def pin_edge(box, die, notch):
         return "south"
     if close(y2, die[3]) and x2 < notch[0]:
         return "north"
-    if close(x1, notch[0]) and y1 > notch[1] - EPSILON:
+    # Notch pins stand up to PIN_INSET inside the edge, clear of the
+    # router's end-of-line keep-out at the notch.
+    if notch[0] - PIN_INSET <= x2 <= notch[0] + EPSILON and y1 > notch[1] - EPSILON:
         return "notch_west"
-    if close(y2, notch[1]) and x1 > notch[0] - EPSILON:
+    if notch[1] - PIN_INSET <= y2 <= notch[1] + EPSILON and x1 > notch[0] - EPSILON:
         return "notch_south"
     if close(x2, die[2]):
         return "east"

@@ -18,7 +18,7 @@ if {[info exists ::env(IMAGE_LEFS)]} {
 }
 read_def $::env(IMAGE_DEF)
 
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 600}]
 
 # cells and blocks only, without the supply straps that would hide them
 set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock}

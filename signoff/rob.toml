@@ -72,51 +72,51 @@ lib  = { slow = "$slice_views/rob_slice_ss.lib", typical = "$slice_views/rob_sli
 
 # The mesh is fed at the bumps, each a 16 um pad over one M9 strap of its
 # rail, taken as three points on the strap 6 um apart. VDD bumps sit on a
-# 43.2 um grid from (6.4, 21.6) and VSS bumps on the same grid from
+# 43.2 um grid from (6.6, 21.6) and VSS bumps on the same grid from
 # (25.6, 43.2), leaving out those over the notch. Each slice counts with
 # its own run's power, its two register files included.
 [power]
 sources.VDD = [
-  ["M9", 6.4, 15.6], ["M9", 6.4, 21.6], ["M9", 6.4, 27.6],
-  ["M9", 6.4, 58.8], ["M9", 6.4, 64.8], ["M9", 6.4, 70.8],
-  ["M9", 6.4, 102.0], ["M9", 6.4, 108.0], ["M9", 6.4, 114.0],
-  ["M9", 6.4, 145.2], ["M9", 6.4, 151.2], ["M9", 6.4, 157.2],
-  ["M9", 6.4, 188.4], ["M9", 6.4, 194.4], ["M9", 6.4, 200.4],
-  ["M9", 6.4, 231.6], ["M9", 6.4, 237.6], ["M9", 6.4, 243.6],
-  ["M9", 6.4, 274.8], ["M9", 6.4, 280.8], ["M9", 6.4, 286.8],
-  ["M9", 6.4, 318.0], ["M9", 6.4, 324.0], ["M9", 6.4, 330.0],
-  ["M9", 49.6, 15.6], ["M9", 49.6, 21.6], ["M9", 49.6, 27.6],
-  ["M9", 49.6, 58.8], ["M9", 49.6, 64.8], ["M9", 49.6, 70.8],
-  ["M9", 49.6, 102.0], ["M9", 49.6, 108.0], ["M9", 49.6, 114.0],
-  ["M9", 49.6, 145.2], ["M9", 49.6, 151.2], ["M9", 49.6, 157.2],
-  ["M9", 49.6, 188.4], ["M9", 49.6, 194.4], ["M9", 49.6, 200.4],
-  ["M9", 49.6, 231.6], ["M9", 49.6, 237.6], ["M9", 49.6, 243.6],
-  ["M9", 49.6, 274.8], ["M9", 49.6, 280.8], ["M9", 49.6, 286.8],
-  ["M9", 49.6, 318.0], ["M9", 49.6, 324.0], ["M9", 49.6, 330.0],
-  ["M9", 92.8, 15.6], ["M9", 92.8, 21.6], ["M9", 92.8, 27.6],
-  ["M9", 92.8, 58.8], ["M9", 92.8, 64.8], ["M9", 92.8, 70.8],
-  ["M9", 92.8, 102.0], ["M9", 92.8, 108.0], ["M9", 92.8, 114.0],
-  ["M9", 92.8, 145.2], ["M9", 92.8, 151.2], ["M9", 92.8, 157.2],
-  ["M9", 92.8, 188.4], ["M9", 92.8, 194.4], ["M9", 92.8, 200.4],
-  ["M9", 92.8, 231.6], ["M9", 92.8, 237.6], ["M9", 92.8, 243.6],
-  ["M9", 92.8, 274.8], ["M9", 92.8, 280.8], ["M9", 92.8, 286.8],
-  ["M9", 92.8, 318.0], ["M9", 92.8, 324.0], ["M9", 92.8, 330.0],
-  ["M9", 136.0, 15.6], ["M9", 136.0, 21.6], ["M9", 136.0, 27.6],
-  ["M9", 136.0, 58.8], ["M9", 136.0, 64.8], ["M9", 136.0, 70.8],
-  ["M9", 136.0, 102.0], ["M9", 136.0, 108.0], ["M9", 136.0, 114.0],
-  ["M9", 136.0, 145.2], ["M9", 136.0, 151.2], ["M9", 136.0, 157.2],
-  ["M9", 179.2, 15.6], ["M9", 179.2, 21.6], ["M9", 179.2, 27.6],
-  ["M9", 179.2, 58.8], ["M9", 179.2, 64.8], ["M9", 179.2, 70.8],
-  ["M9", 179.2, 102.0], ["M9", 179.2, 108.0], ["M9", 179.2, 114.0],
-  ["M9", 179.2, 145.2], ["M9", 179.2, 151.2], ["M9", 179.2, 157.2],
-  ["M9", 222.4, 15.6], ["M9", 222.4, 21.6], ["M9", 222.4, 27.6],
-  ["M9", 222.4, 58.8], ["M9", 222.4, 64.8], ["M9", 222.4, 70.8],
-  ["M9", 222.4, 102.0], ["M9", 222.4, 108.0], ["M9", 222.4, 114.0],
-  ["M9", 222.4, 145.2], ["M9", 222.4, 151.2], ["M9", 222.4, 157.2],
-  ["M9", 265.6, 15.6], ["M9", 265.6, 21.6], ["M9", 265.6, 27.6],
-  ["M9", 265.6, 58.8], ["M9", 265.6, 64.8], ["M9", 265.6, 70.8],
-  ["M9", 265.6, 102.0], ["M9", 265.6, 108.0], ["M9", 265.6, 114.0],
-  ["M9", 265.6, 145.2], ["M9", 265.6, 151.2], ["M9", 265.6, 157.2],
+  ["M9", 6.6, 15.6], ["M9", 6.6, 21.6], ["M9", 6.6, 27.6],
+  ["M9", 6.6, 58.8], ["M9", 6.6, 64.8], ["M9", 6.6, 70.8],
+  ["M9", 6.6, 102.0], ["M9", 6.6, 108.0], ["M9", 6.6, 114.0],
+  ["M9", 6.6, 145.2], ["M9", 6.6, 151.2], ["M9", 6.6, 157.2],
+  ["M9", 6.6, 188.4], ["M9", 6.6, 194.4], ["M9", 6.6, 200.4],
+  ["M9", 6.6, 231.6], ["M9", 6.6, 237.6], ["M9", 6.6, 243.6],
+  ["M9", 6.6, 274.8], ["M9", 6.6, 280.8], ["M9", 6.6, 286.8],
+  ["M9", 6.6, 318.0], ["M9", 6.6, 324.0], ["M9", 6.6, 330.0],
+  ["M9", 49.8, 15.6], ["M9", 49.8, 21.6], ["M9", 49.8, 27.6],
+  ["M9", 49.8, 58.8], ["M9", 49.8, 64.8], ["M9", 49.8, 70.8],
+  ["M9", 49.8, 102.0], ["M9", 49.8, 108.0], ["M9", 49.8, 114.0],
+  ["M9", 49.8, 145.2], ["M9", 49.8, 151.2], ["M9", 49.8, 157.2],
+  ["M9", 49.8, 188.4], ["M9", 49.8, 194.4], ["M9", 49.8, 200.4],
+  ["M9", 49.8, 231.6], ["M9", 49.8, 237.6], ["M9", 49.8, 243.6],
+  ["M9", 49.8, 274.8], ["M9", 49.8, 280.8], ["M9", 49.8, 286.8],
+  ["M9", 49.8, 318.0], ["M9", 49.8, 324.0], ["M9", 49.8, 330.0],
+  ["M9", 93.0, 15.6], ["M9", 93.0, 21.6], ["M9", 93.0, 27.6],
+  ["M9", 93.0, 58.8], ["M9", 93.0, 64.8], ["M9", 93.0, 70.8],
+  ["M9", 93.0, 102.0], ["M9", 93.0, 108.0], ["M9", 93.0, 114.0],
+  ["M9", 93.0, 145.2], ["M9", 93.0, 151.2], ["M9", 93.0, 157.2],
+  ["M9", 93.0, 188.4], ["M9", 93.0, 194.4], ["M9", 93.0, 200.4],
+  ["M9", 93.0, 231.6], ["M9", 93.0, 237.6], ["M9", 93.0, 243.6],
+  ["M9", 93.0, 274.8], ["M9", 93.0, 280.8], ["M9", 93.0, 286.8],
+  ["M9", 93.0, 318.0], ["M9", 93.0, 324.0], ["M9", 93.0, 330.0],
+  ["M9", 136.2, 15.6], ["M9", 136.2, 21.6], ["M9", 136.2, 27.6],
+  ["M9", 136.2, 58.8], ["M9", 136.2, 64.8], ["M9", 136.2, 70.8],
+  ["M9", 136.2, 102.0], ["M9", 136.2, 108.0], ["M9", 136.2, 114.0],
+  ["M9", 136.2, 145.2], ["M9", 136.2, 151.2], ["M9", 136.2, 157.2],
+  ["M9", 179.4, 15.6], ["M9", 179.4, 21.6], ["M9", 179.4, 27.6],
+  ["M9", 179.4, 58.8], ["M9", 179.4, 64.8], ["M9", 179.4, 70.8],
+  ["M9", 179.4, 102.0], ["M9", 179.4, 108.0], ["M9", 179.4, 114.0],
+  ["M9", 179.4, 145.2], ["M9", 179.4, 151.2], ["M9", 179.4, 157.2],
+  ["M9", 222.6, 15.6], ["M9", 222.6, 21.6], ["M9", 222.6, 27.6],
+  ["M9", 222.6, 58.8], ["M9", 222.6, 64.8], ["M9", 222.6, 70.8],
+  ["M9", 222.6, 102.0], ["M9", 222.6, 108.0], ["M9", 222.6, 114.0],
+  ["M9", 222.6, 145.2], ["M9", 222.6, 151.2], ["M9", 222.6, 157.2],
+  ["M9", 265.8, 15.6], ["M9", 265.8, 21.6], ["M9", 265.8, 27.6],
+  ["M9", 265.8, 58.8], ["M9", 265.8, 64.8], ["M9", 265.8, 70.8],
+  ["M9", 265.8, 102.0], ["M9", 265.8, 108.0], ["M9", 265.8, 114.0],
+  ["M9", 265.8, 145.2], ["M9", 265.8, 151.2], ["M9", 265.8, 157.2],
 ]
 sources.VSS = [
   ["M9", 25.6, 37.2], ["M9", 25.6, 43.2], ["M9", 25.6, 49.2],

@@ -201,8 +201,6 @@ dict for {key leaf} $leaves {
   dict set leaves $key cell clk_slices_leaf_$index
   incr index
 }
-estimate_parasitics -placement
-
 set slice_pins [lmap name $slice_names {string cat $name /clk}]
 estimate_parasitics -placement
 
@@ -245,7 +243,7 @@ proc slice_mean {} {
   return [clock_mean $clock_name $slice_pins ss]
 }
 
-set gap [expr {[top_mean] - [slice_mean] - $offset}]
+set gap [expr {[top_mean] - [slice_mean] - $offset + $clock_top_lead}]
 puts [format "cts: registers %.1f ps, slice pins %.1f ps, gap to the slice insertion %.1f ps" \
   [top_mean] [slice_mean] $gap]
 set top_loads $tree_roots
@@ -272,8 +270,9 @@ set_dont_touch $branch_cells
 # ============================================================================
 
 # The port budgets count from the registers' mean clock arrival, which
-# the constraints find only once the tree is built. They are read after
-# the estimate, so that the reference register is the one at the mean.
+# the constraints find only once the tree is built. They are read with
+# the wires estimated, so that the reference register is the one at the
+# mean.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

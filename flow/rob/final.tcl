@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 
 global_connect
 check_placement
+check_antennas
 
 # ============================================================================
 # Hand-off
@@ -30,9 +31,18 @@ foreach corner {ss ff} {
   read_spef -corner $corner [file join $flow_dir final.spef]
 }
 
+# The input budgets take their reference register from the extracted
+# clock tree.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 # ============================================================================
 # Reports
 # ============================================================================
 
 report_clock_figures final $clock_name
 report_stage final
+foreach scene {ss ff} {
+  puts [format "final: setup %.1f ps, hold %.1f ps at %s" \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] $scene]
+}

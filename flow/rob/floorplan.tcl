@@ -92,6 +92,11 @@ blockage $slice_width $south_strip $column_width [row_y 4]
 # which has no rows, is blocked too.
 blockage $notch_x $notch_y $die_width $die_height
 
+# The row under the notch's south edge has its ground rail on the die
+# edge, where the grid puts no via, so no cell may stand in it.
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+blockage $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y
+
 # ============================================================================
 # Taps
 # ============================================================================
@@ -99,8 +104,9 @@ blockage $notch_x $notch_y $die_width $die_height
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# The taps in the vertical channel serve no cell and would stand under its
-# blockage, so they are taken out again.
+# The taps in the vertical channel and in the row under the notch serve
+# no cell and would stand under their blockages, so they are taken out
+# again.
 set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
@@ -118,7 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "floorplan: $removed taps removed from the vertical channel"
+puts "floorplan: $removed taps removed from the blocked rows"
 
 # ============================================================================
 # Power grid and pins

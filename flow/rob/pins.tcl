@@ -147,19 +147,55 @@ set_io_pin_constraint -region top:[format "%.3f-%.3f" $commit_region [expr {$not
 
 # The pin placer knows only the outer edges, so the fault records are set
 # on the notch by hand, on tracks: records 0 and 1 along its south edge on
-# M5, record 2 along its west edge on M4.
+# M5, record 2 along its west edge on M4. Both edges have the die below or
+# west of them, so each pin lies inward of the edge.
+#
+# The router takes the notch for an obstruction, and a pin clear of its
+# end-of-line keep-out still has a supply strap or the via stacks on it
+# close by. A pin is therefore kept clear of the M5 straps, and an M4 pin
+# lies half way between two rails, away from the strap's vias.
+proc supply_lines {layer} {
+  set lines {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+          lappend lines [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  return $lines
+}
+
 proc spread {names layer from to fixed track_offset track_pitch} {
+  global notch_pin_inset notch_pin_clearance rail_pitch
+  set inner [expr {$fixed - 0.042 - $notch_pin_inset}]
+  set straps [supply_lines M5]
   set count [llength $names]
   set step [expr {($to - $from) / $count}]
   set index 0
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
+    if {$layer eq "M4"} {
+      set along [expr {round($along / $rail_pitch) * $rail_pitch}]
+    }
     set along [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
     if {$layer eq "M5"} {
-      place_pin -pin_name $name -layer M5 -location [list $along [expr {$fixed - 0.042}]] \
+      foreach strap $straps {
+        lassign $strap low high
+        if {$along > $low - $notch_pin_clearance && $along < $high + $notch_pin_clearance} {
+          set along [expr {$along < ($low + $high) / 2 ? $low - $notch_pin_clearance : $high + $notch_pin_clearance}]
+          set along [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
+        }
+      }
+      place_pin -pin_name $name -layer M5 -location [list $along $inner] \
         -pin_size {0.024 0.084}
     } else {
-      place_pin -pin_name $name -layer M4 -location [list [expr {$fixed + 0.042}] $along] \
+      place_pin -pin_name $name -layer M4 -location [list $inner $along] \
         -pin_size {0.084 0.024}
     }
     incr index

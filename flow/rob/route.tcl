@@ -14,6 +14,7 @@ set_wire_rc -signal -layers $signal_estimate_layers
 set_wire_rc -clock -layers $clock_estimate_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
+skip_noise_repair
 
 # The input budgets take the register at the mean arrival as reference,
 # which is found only with wires estimated, so the constraints are read
@@ -47,7 +48,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Global route
 # ============================================================================
 
-global_route -congestion_report_file [file join $flow_dir route.congestion.rpt] -verbose
+# A gcell edge or two at the notch's inner corner stays a track short, so
+# the route is accepted with that overflow and the detailed router must
+# find the way there. The overflow is reported.
+global_route -congestion_report_file [file join $flow_dir route_first.congestion.rpt] -allow_congestion -verbose
 estimate_parasitics -global_routing
 read_constraints
 report_worst_slack -max
@@ -58,8 +62,25 @@ report_worst_slack -min
 # ============================================================================
 
 # The hold delay cells are free for hold repair alone, as in the clock
-# tree stage.
+# tree stage. An incremental update of the routes after repair was seen
+# to give up and route every net anew with more overflow, so the nets
+# are routed anew from the start once repair is done.
 set hold_cells [get_lib_cells $hold_cell_patterns]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+detailed_placement
+global_route -congestion_report_file [file join $flow_dir route_second.congestion.rpt] -allow_congestion -verbose
+estimate_parasitics -global_routing
+read_constraints
+report_worst_slack -max
+report_worst_slack -min
+
+# The new routes take other ways round the crowded corner, and some long
+# nets come out slower than the repair saw them, so a second round of
+# repair follows on these routes, now updating them in place.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -69,6 +90,7 @@ set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir route.congestion.rpt]
 estimate_parasitics -global_routing
+read_constraints
 foreach scene {ss ff} {
   puts [format "route: hold at %s %.1f ps on global routes" $scene [worst_slack -min -scene $scene]]
 }
@@ -109,6 +131,24 @@ check_placement
 # ============================================================================
 
 detailed_route -output_drc [file join $flow_dir route.drc.rpt] -verbose 1
+
+# A last marker or two at the notch's inner corner can be left when the
+# count falls slowly, and a second call that goes on from the wires has
+# closed them.
+proc marker_count {file} {
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+if {[marker_count [file join $flow_dir route.drc.rpt]] > 0} {
+  detailed_route -output_drc [file join $flow_dir route.drc.rpt] -verbose 1
+}
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

@@ -99,6 +99,12 @@ set tap_distance 25
 
 set pin_min_spacing 2
 
+# The router takes the notch for a wide obstruction, so the fault-record
+# pins stand this far inside its edges (the kit asks 0.072 um beside wide
+# metal), and this far from the M5 straps.
+set notch_pin_inset     0.08
+set notch_pin_clearance 0.15
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -107,8 +113,8 @@ set rail_pitch 0.54
 set m5_strap   {width 0.12  spacing 0.072 pitch 5.4  offset 1.0}
 set m6_strap   {width 0.288 spacing 0.096 pitch 5.4  offset 1.0}
 set m7_strap   {width 0.544 spacing 0.272 pitch 10.8 offset 3.0}
-set m8_strap   {width 1.6   spacing 0.8   pitch 21.6 offset 4.0}
-set m9_strap   {width 1.6   spacing 0.8   pitch 21.6 offset 4.0}
+set m8_strap   {width 1.6   spacing 1.0   pitch 21.6 offset 4.0}
+set m9_strap   {width 1.6   spacing 1.0   pitch 21.6 offset 4.0}
 
 # ============================================================================
 # Placement
@@ -128,8 +134,12 @@ set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 # The slice clock pins are reached 370 to 390 ps after the clock port and
 # the top's registers 580 to 640 ps after it, so that the slice registers,
 # the slice's own insertion behind its pins, line up with the top's. The
-# slice pins aim low in their range because the slice's registers reach
-# 255 ps behind the pin and the flat insertion must stay within 640 ps.
+# slice's registers reach 255 ps behind the pin and the flat insertion
+# must stay within 640 ps, so the slice pins aim low in their range and
+# the top's registers are meant to end a little ahead of the slice
+# registers' mean. Routing took about 3 ps off the slice branch and 22 ps
+# off the top's tree, so on estimated wires the slice pins aim at 376 ps
+# and the top's registers 13 ps behind the slice registers' mean.
 set clock_name               core_clk
 set clock_estimate_layers    {M6 M7}
 set clock_buffers            {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -140,7 +150,8 @@ set clock_delay_step         20.0
 set clock_fine_cell          BUFx6f_ASAP7_75t_L
 set clock_fine_step          16.0
 set clock_max_skew           30
-set clock_slice_aim          373
+set clock_slice_aim          376
+set clock_top_lead           -13.0
 set clock_register_insertion {580 640}
 set clock_slice_insertion    {370 390}
 set slice_leaf_reach         80.0
@@ -153,6 +164,13 @@ set input_port_cell    HB4xp67_ASAP7_75t_R
 
 set hold_margin  10
 set setup_margin 10
+
+# Some layout tools buffer wires over hardened blocks against their
+# neighbours' noise, which no limit of this design asks for. The tool's
+# hook file turns that off, and without one this does nothing.
+if {[info commands skip_noise_repair] eq ""} {
+  proc skip_noise_repair {} {}
+}
 
 # ============================================================================
 # Routing

@@ -7,14 +7,16 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set mode $::env(FLOW_MODE)
 
+# The parasitics go in ahead of the constraints, so that the input
+# budgets take their reference register from the extracted clock tree.
 read_kit {ss ff} $block_lefs $block_libs
 read_db [file join $flow_dir final.odb]
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner [file join $flow_dir final.spef]
 }
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Reports

@@ -19,9 +19,11 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 
 **Not signed off.** The slice is routed and its whole sign-off run
 passes 25 checks and fails three (mutants, gate simulation, record).
-The top is placed with its clock tree built but is not routed, so it
-has had no whole sign-off run. Nothing has reached GDS at the top, and
-the late change (the interface ECO) has not been started. The figures
+The top is routed with zero router markers and streamed to GDS, and
+its slack, electrical, clock, routing, placement, macro and grid
+sign-off groups pass (setup +24.2 ps, hold +10.1 ps, runs 36 to 39),
+but it has had no whole sign-off run. The late change (the interface
+ECO) has not been started. The figures
 below come from commit de41c85, from the slice's whole sign-off run
 (build/signoff/rob_slice_full2) and the runs named in
 [runs/runs.rst](runs/runs.rst). Every open item is listed in
@@ -80,13 +82,13 @@ folder `build/` may be a link to a cache folder.
 
 ## Open items
 
-- The top is not routed: hold at its input strips (-98 ps at FF after
-  the tree) and its global route are being worked on.
+- The routed top has had no whole sign-off run (DRC, LVS, IR drop and
+  power of the top are not run), and the routed top is not yet in CI.
 - Mutant scores are open: 67% of 30 and 60% of 20 in control logic at
   the top, 50% of 30 at the slice (limits 85% and 70%). The survivors
   sit in the flush and retire kills of the drain queue and window, the
   drop path and the pointers' last-group test, and need better tests.
-- The placed top has 3.7% of its rows beyond the tap distance (limit
+- The placed top has 3.9% of its rows beyond the tap distance (limit
   2%) where the vertical channel is blocked.
 - Gate simulation stops on the retire unit's window assertion before
   the reset has acted from a random start.
