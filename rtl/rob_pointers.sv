@@ -166,14 +166,37 @@ module rob_pointers
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~retire | ~empty);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~alloc_accept | ~full);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= 8'(GROUPS));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_id == tail);
+`ifndef SYNTHESIS
+  // The checks arm only after a reset of at least eight cycles, because
+  // from a random start state the reset pipeline can pass short pulses.
+  int  reset_cycles;
+  bit  reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+`endif
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~retire | ~empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~alloc_accept | ~full);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) occupancy <= 8'(GROUPS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) alloc_id == tail);
 
   // The retire unit does not test the hold-off, because the ROB is
   // empty for as long as it runs.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (hold_count == '0) | empty | split_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~split_valid | ~alloc_accept);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (hold_count == '0) | empty | split_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~split_valid | ~alloc_accept);
 
 endmodule

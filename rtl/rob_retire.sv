@@ -249,9 +249,33 @@ module rob_retire
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~split | retire);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~flush_mask_valid | ((|stop_slot) & ((stop_slot & (stop_slot - 1'b1)) == '0)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~retire_late | flush_mask_valid | (&commit_slots_late));
+`ifndef SYNTHESIS
+  // The checks arm only after a reset of at least eight cycles, because
+  // from a random start state the reset pipeline can pass short pulses
+  // while the slices still hold unrelated window state.
+  int  reset_cycles;
+  bit  reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+`endif
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~split | retire);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~flush_mask_valid | ((|stop_slot) & ((stop_slot & (stop_slot - 1'b1)) == '0)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~retire_late | flush_mask_valid | (&commit_slots_late));
 
   // Every slice allocates, retires and flushes a group at the same edge.
   generate
@@ -260,7 +284,7 @@ module rob_retire
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         assign valid_column[s] = win_valid[s][o];
       end
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (&valid_column) | ~(|valid_column));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (&valid_column) | ~(|valid_column));
     end
   endgenerate
 
