@@ -38,6 +38,30 @@ def main():
             macros |= {line.split()[1] for line in lef if line.startswith("MACRO ")}
     used = {layout.cell(index).name for index in top.called_cells()} & macros
 
+    # Hardened blocks take their place from the DEF again. The reader
+    # places a flipped block at the DEF point itself, without the block's
+    # height or width, so its copies in FS rows would overlap the next row.
+    blocks = block_sizes(args.lef)
+    placed = block_components(args.def_file, set(blocks))
+    dbu = layout.dbu
+    for instance in list(top.each_inst()):
+        name = layout.cell(instance.cell_index).name
+        if name not in blocks:
+            continue
+        width, height = blocks[name]
+        target = None
+        for x, y, orient in placed[name]:
+            wanted = block_trans(x, y, orient, width, height)
+            if instance.trans.rot != wanted.rot:
+                continue
+            here = (instance.trans.disp.x * dbu, instance.trans.disp.y * dbu)
+            if close(here, (x, y)) or close(here, (wanted.disp.x, wanted.disp.y)):
+                target = wanted
+                break
+        if target is None:
+            sys.exit(f"def_to_gds: a {name} at {instance.trans} matches no DEF component")
+        instance.trans = db.Trans(target.angle, target.is_mirror(), round(target.disp.x / dbu), round(target.disp.y / dbu))
+
     # Each library replaces the LEF abstracts of the cells that it holds.
     # Cells of the libraries that the design does not use are dropped.
     drawn = set()
@@ -66,6 +90,57 @@ def main():
     save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"def_to_gds: wrote {args.out} with top cell {top.name}, {len(drawn)} cells from the libraries")
+
+
+def block_sizes(lef_files):
+    """Size in microns of every CLASS BLOCK macro of the LEF files."""
+    sizes = {}
+    for path in lef_files:
+        name = None
+        is_block = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    is_block = False
+                elif words[0] == "CLASS" and name:
+                    is_block = words[1] == "BLOCK"
+                elif words[0] == "SIZE" and name and is_block:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def block_components(def_file, names):
+    """Location and orientation of each placed block, in microns."""
+    placed = {name: [] for name in names}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    units = 1000.0
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.match(line)
+            if match and match.group(2) in names:
+                x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                placed[match.group(2)].append((x, y, match.group(5)))
+    return placed
+
+
+def block_trans(x, y, orient, width, height):
+    """Transformation that puts a block's outline at the DEF point."""
+    rotation = {
+        "N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
+        "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135,
+    }[orient]
+    turned = db.DTrans(rotation) * db.DBox(0, 0, width, height)
+    return db.DTrans(rotation, db.DVector(x - turned.left, y - turned.bottom))
+
+
+def close(first, second):
+    return abs(first[0] - second[0]) < 1e-3 and abs(first[1] - second[1]) < 1e-3
 
 
 if __name__ == "__main__":

@@ -36,7 +36,7 @@ proc clock_delay {name master iterms} {
   set first [lindex $iterms 0]
   set from [$first getNet]
   lassign [$first getAvgXY] found x y
-  set to [clock_wire $name]
+  set to [clock_wire ${name}_net]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $to
@@ -182,7 +182,7 @@ dict for {key leaf} $leaves {
   set y [dict get $leaf y]
   set feed $trunk_net
   if {abs($x - $trunk_x) + abs($y - $trunk_y) > $slice_leaf_reach} {
-    set feed [clock_wire clk_slices_mid_$index]
+    set feed [clock_wire clk_slices_mid_${index}_net]
     if {$x == $trunk_x} {
       set mid_x $x
       set pitch [expr {[row_y 2] - [row_y 1]}]
@@ -193,7 +193,7 @@ dict for {key leaf} $leaves {
     }
     clock_cell clk_slices_mid_$index $clock_branch_buffer $mid_x $mid_y $trunk_net $feed
   }
-  set leaf_net [clock_wire clk_slices_leaf_$index]
+  set leaf_net [clock_wire clk_slices_leaf_${index}_net]
   clock_cell clk_slices_leaf_$index $clock_branch_buffer $x $y $feed $leaf_net
   foreach iterm [dict get $leaf_pins $key] {
     $iterm connect $leaf_net

@@ -104,27 +104,37 @@ blockage $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# The taps in the vertical channel and in the row under the notch serve
-# no cell and would stand under their blockages, so they are taken out
-# again.
-set block [ord::get_db_block]
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach blockage [$block getBlockages] {
+# The row pieces in the vertical channel and in the row under the notch
+# can hold no cell, so they are removed with their taps. Left in place,
+# they would count as rows without a tap.
+proc inside_hard_blockage {box} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
     set area [$blockage getBBox]
     if {![$blockage isSoft] && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
         [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
+      return 1
     }
   }
+  return 0
 }
-puts "floorplan: $removed taps removed from the blocked rows"
+
+set block [ord::get_db_block]
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master && [inside_hard_blockage [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_hard_blockage [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: $removed_rows blocked row pieces and $removed_taps taps removed"
 
 # ============================================================================
 # Power grid and pins
