@@ -178,18 +178,79 @@ signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
 	signoff run signoff/rob.toml --early $(EARLY_rob) --out build/signoff/early_top
 
 # ============================================================================
+# Routed sign-off groups
+# ============================================================================
+
+# Each routed level is held to the sign-off command's own layout and
+# timing groups, which fail on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro, an unconnected supply, an
+# unrouted net, a router violation or negative slack that signoff/pending
+# does not list.
+ROUTED_GROUPS := placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical
+
+.PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob
+
+signoff-routed: signoff-routed-rob_slice signoff-routed-rob
+
+signoff-routed-rob_slice: build/rob_slice/layout/final.gds
+	signoff run signoff/rob_slice.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_slice
+
+signoff-routed-rob: build/rob/layout/final.gds
+	signoff run signoff/rob.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_top
+
+# ============================================================================
+# Own checks on the routed netlists
+# ============================================================================
+
+.PHONY: checks-final
+
+checks-final:
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
 .PHONY: ci
 
-# The routed slice is held to the sign-off command's own layout and timing
-# groups. The top has not been routed yet, so CI takes it as far as
-# placement.
-.PHONY: signoff-routed-rob_slice
-
-signoff-routed-rob_slice: build/rob_slice/layout/final.gds
-	signoff run signoff/rob_slice.toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical --out build/signoff/routed_slice
-
 ci: signoff-design bench synth equiv signoff-early $(FLOW_CI_TARGETS) \
-    signoff-routed-rob_slice equiv-final-rob_slice check-reset check-slvt check-scan checks-fail
+    signoff-routed equiv-final checks-final checks-fail
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Both levels are rebuilt to GDS, the slice is judged before the top,
+# whose levels check reads the slice's report, and the project's own
+# checks run on the routed netlists. Every step runs even after a
+# failure, so that one pass reports them all. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory rob_slice-final rob-final || status=1; \
+	signoff run signoff/rob_slice.toml $(SIGNOFF_RECORD) --out build/signoff/rob_slice \
+	  | tee build/signoff/rob_slice.log || status=1; \
+	signoff run signoff/rob.toml $(SIGNOFF_RECORD) --out build/signoff/rob | tee build/signoff/rob.log || status=1; \
+	$(MAKE) --no-print-directory equiv-final checks-final checks-fail || status=1; \
+	$(MAKE) --no-print-directory images excerpts || status=1; \
+	exit $$status
+
+# ============================================================================
+# Report excerpts
+# ============================================================================
+
+# The verdict lines of each level's whole run are kept in runs/signoff,
+# since the reports themselves are not committed.
+.PHONY: excerpts
+
+excerpts: runs/signoff/rob_slice.txt runs/signoff/rob.txt
+
+runs/signoff/%.txt: build/signoff/%.log
+	@mkdir -p $(@D)
+	@{ echo "# Check lines of the whole sign-off run of $*, copied by make excerpts"; \
+	   echo "# from the run's log build/signoff/$*.log on commit $$(git rev-parse --short HEAD)."; \
+	   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        fail' build/signoff/$*.log; } > $@
