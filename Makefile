@@ -168,10 +168,11 @@ EARLY_rob_slice ?= $(SYNTH_DIR_rob_slice)/rob_slice.v
 EARLY_rob       ?= $(SYNTH_DIR_rob)/rob.v
 
 # Mutants are drawn at the top, whose draw covers every module; the
-# slice's own draw runs in its whole sign-off run.
+# slice's own draw runs in its whole sign-off run. Coverage runs from
+# RTL freeze on.
 signoff-design:
-	signoff run signoff/rob_slice.toml --only lock,design,bench --out build/signoff/design_slice
-	signoff run signoff/rob.toml --only lock,design,bench,mutants --out build/signoff/design_top
+	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage --out build/signoff/design_slice
+	signoff run signoff/rob.toml --only lock,design,bench,coverage,mutants --out build/signoff/design_top
 
 signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
 	signoff run signoff/rob_slice.toml --early $(EARLY_rob_slice) --out build/signoff/early_slice

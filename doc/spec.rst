@@ -681,3 +681,31 @@ to the measured ones: about 18,500 cells a slice and about 4,800 cells
 of the top's own at 120 groups. The top's own count is far below the
 estimate of 25,000 because its inputs and outputs are plain strips and
 its only wide logic is the flush mask and the redirect add.
+
+11 RTL freeze
+=============
+
+The RTL is frozen as of commit 274d1e5. The last changes before it came
+from the first whole sign-off runs of both levels: the simulation
+assertions of the retire unit, the pointers and the register port now
+wait for a reset of full length, because from a random start state
+they fired before the reset had acted. Synthesis gives the same netlist
+with and without that change. Later changes to ``rtl/`` are made only
+as an ECO, with the patch kept apart from this RTL.
+
+The sizes of each level at freeze are given below. Cell counts and
+standard-cell areas come from the synthesis of the frozen RTL at SS.
+Macro areas are the outlines of the macros' abstracts.
+
+========== ======== ================== ========================= =================================
+level      cells    standard cells um2 macros um2                outline
+========== ======== ================== ========================= =================================
+rob_slice  18,477   2,555.4            561.8 (2 register files)  core 122.256 x 41.040 um, die
+                                                                 124.416 x 43.200 um
+rob        4,845    736.2              42,998.2 (8 slices)       L in 272.832 x 354.240 um
+========== ======== ================== ========================= =================================
+
+The slice core gives 62.1% utilization of the synthesized cells and
+macros (62% asked, snapped to whole sites and rows). From this freeze on
+the slice outline is a fixed setting of the slice's floorplan and no
+longer follows the synthesized area.

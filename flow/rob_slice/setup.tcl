@@ -26,11 +26,12 @@ set_thread_count $threads
 # Floorplan
 # ============================================================================
 
-# The outline is derived from the synthesized area. Give core_size as
-# {width height} in microns to freeze it.
+# The outline was derived from the synthesized area at 62% utilization
+# and an aspect of 3 until RTL freeze, and is fixed since. An empty
+# core_size derives it again.
 set utilization  0.62
 set aspect       3.0
-set core_size    {}
+set core_size    {122.256 41.040}
 set core_margin  1.08
 set width_grid   1.728
 set height_grid  0.54
