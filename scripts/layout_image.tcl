@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # layout_image.tcl
-# Picture of a placed layout from its DEF
+# Picture of a layout from its DEF
 # ----------------------------------------------------------------------------
 
 # Run in openroad with QT_QPA_PLATFORM=offscreen. IMAGE_DEF and IMAGE_PNG

@@ -13,7 +13,7 @@ The block is built as eight identical hardened slot slices (`rob_slice`,
 one per slot position, each with two 128x64 register-file macros) under
 a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 
-<img src="doc/images/rob_placed.png" alt="Placed top" width="360">
+<img src="doc/images/rob.png" alt="Placed top" width="360">
 
 ## Status
 
