@@ -254,29 +254,25 @@ module rob_regport
   // Assertions
   // ==========================================================================
 
-`ifndef SYNTHESIS
-  // The checks arm only after a reset of at least four reg_clk cycles,
-  // because from a random start state the reset synchronizer can pass a
-  // short pulse that leaves the handshake registers unrelated.
-  int  reset_cycles;
-  bit  reset_seen;
+  // The checks wait for a reset of at least four reg_clk cycles, because from a
+  // random start state the reset pipeline can pass short pulses while the
+  // state behind it is still unrelated. These registers drive only the
+  // assertions, so synthesis removes them.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen   = 1'b0;
 
-  initial begin
-    reset_cycles = 0;
-    reset_seen   = 1'b0;
-  end
-
-  always @(posedge reg_clk) begin
-    if (reg_rst_n === 1'b0) begin
-      reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= 3) begin
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reset_cycles != 4'd15) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+      if (reset_cycles >= 4'd3) begin
         reset_seen <= 1'b1;
       end
     end else begin
-      reset_cycles <= 0;
+      reset_cycles <= '0;
     end
   end
-`endif
 
   assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1 || !reset_seen) ~reg_ack | answered);
   assert property (@(posedge reg_clk) disable iff (reg_rst_n !== 1'b1 || !reset_seen) ~(pending & answered));

@@ -249,29 +249,25 @@ module rob_retire
   // Assertions
   // ==========================================================================
 
-`ifndef SYNTHESIS
-  // The checks arm only after a reset of at least eight cycles, because
-  // from a random start state the reset pipeline can pass short pulses
-  // while the slices still hold unrelated window state.
-  int  reset_cycles;
-  bit  reset_seen;
+  // The checks wait for a reset of at least eight cycles, because from a
+  // random start state the reset pipeline can pass short pulses while the
+  // state behind it is still unrelated. These registers drive only the
+  // assertions, so synthesis removes them.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen   = 1'b0;
 
-  initial begin
-    reset_cycles = 0;
-    reset_seen   = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= 7) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 4'd15) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+      if (reset_cycles >= 4'd7) begin
         reset_seen <= 1'b1;
       end
     end else begin
-      reset_cycles <= 0;
+      reset_cycles <= '0;
     end
   end
-`endif
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~split | retire);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ~flush_mask_valid | ((|stop_slot) & ((stop_slot & (stop_slot - 1'b1)) == '0)));
