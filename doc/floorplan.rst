@@ -472,7 +472,8 @@ these points:
   keeps every other cell out of a fence and repair buffers join the
   fence of their driver.
 - A hard blockage keeps every cell out of the vertical channel up to its
-  junction with channel 3-4, and the taps there are removed. Soft
+  junction with channel 3-4. Its row pieces are removed with their taps,
+  so that no row is left without a tap. Soft
   blockages keep logic out of the channels with slice pins, east of the
   allocation strips. The notch is blocked, because the global placer
   spreads over the bounding box.

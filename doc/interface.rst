@@ -118,7 +118,8 @@ performed exactly once.
 
 The registers are given below. Addresses are word indices on
 ``reg_addr``. Unlisted addresses read zero, and writes to them and to
-read-only registers are ignored. The fault registers hold the last
+read-only registers are ignored, and so are the bits of a write that
+lie outside a register's fields. The fault registers hold the last
 split since the core reset.
 
 ========= ============== ==== =================================================

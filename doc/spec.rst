@@ -164,7 +164,8 @@ bits      field      meaning
 
 Fault record port j (0 to 2) is ``lsf_record[64j+63:64j]``. It belongs
 to completion port 9+j and is read only in a cycle in which that port is
-valid with its fault bit set. Its fields are given below.
+valid with its fault bit set. A fault on ports 9 to 11 takes its cause
+from the record, so the cause field of those three ports is never read. Its fields are given below.
 
 ========= ========== ============================================
 bits      field      meaning

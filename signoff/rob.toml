@@ -155,6 +155,29 @@ sources.VSS = [
 ]
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cmp_data[174]", "cmp_data[175]", "cmp_data[176]", "cmp_data[177]", "cmp_data[178]", "cmp_data[179]",
+  "cmp_data[192]", "cmp_data[193]", "cmp_data[194]", "cmp_data[195]", "cmp_data[196]", "cmp_data[197]",
+  "cmp_data[210]", "cmp_data[211]", "cmp_data[212]", "cmp_data[213]", "cmp_data[214]", "cmp_data[215]",
+]
+reason = "completion ports 9 to 11 take a fault's cause from their load-store record, so their own cause field (bits 17:12) is never read"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+  "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+  "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+  "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "the only writable register, THROTTLE, has eight bits, and the other bits of a write are ignored"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -190,12 +213,6 @@ reason = "the request fields are held while the request is pending and are read 
 scheme = "qualified"
 from   = ["u_regport.core_rdata"]
 reason = "the read data is held from the core acknowledge on and is loaded into reg_rdata only once u_regport.u_ack_sync shows the acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers are scan flops whose scan inputs bypass the reset path, so the reset scheme does not hold; the resets are static while the chains shift"
 
 # ============================================================================
 # Scan
