@@ -28,6 +28,10 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 33 top density 0.35             placement    45.5   0        -      1 edge   -   -
 34 top clock tree               clock tree   45.7   0        -98.3  -        -   2,351
 35 top first global route       global route -77.0  -        -107.5 10%      -   -
+36 top hold delay cells         clock tree   24.7   0        8.9    -        -   -
+37 top slice clock branch       clock tree   39.2   0        9.8    -        -   -
+38 top global route             global route 34.5   0        10.4   0        -   -
+39 top detailed route, final    final        18.8   0        10.1   0        0   2,010
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with

@@ -1,0 +1,32 @@
+name,figure,value
+rob,bench_completion_to_commit_cycles,5
+rob,bench_fault_to_redirect_cycles,5
+rob,bench_retired_groups_per_kcycle,1000
+rob,cell_area_um2,1888.11
+rob,core_area_um2,96639.5
+rob,die_area_um2,96648
+rob,excepted_endpoints,320
+rob,exceptions,14
+rob,hold_slack_ns,0.008882
+rob,max_delays_ns,15.952
+rob,period_ns,0.952
+rob,power_mw,209.72
+rob,setup_slack_ns,0.042546
+rob,synth_cells,4837
+rob,timed_endpoints,16470
+rob,wire_length_um,603132
+rob_slice,bench_completion_to_commit_cycles,5
+rob_slice,bench_fault_to_redirect_cycles,5
+rob_slice,bench_retired_groups_per_kcycle,1000
+rob_slice,cell_area_um2,3161.1
+rob_slice,core_area_um2,5017.39
+rob_slice,die_area_um2,5374.77
+rob_slice,excepted_endpoints,0
+rob_slice,exceptions,2
+rob_slice,hold_slack_ns,0.009816
+rob_slice,period_ns,0.952
+rob_slice,power_mw,24.813
+rob_slice,setup_slack_ns,0.028845
+rob_slice,synth_cells,18475
+rob_slice,timed_endpoints,10546
+rob_slice,wire_length_um,189029
