@@ -32,6 +32,8 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 37 top slice clock branch       clock tree   39.2   0        9.8    -        -   -
 38 top global route             global route 34.5   0        10.4   0        -   -
 39 top detailed route, final    final        18.8   0        10.1   0        0   2,010
+40 top first whole sign-off     sign-off     24.2   0        10.1   0        0   1,892
+41 top rebuilt, make signoff    sign-off     42.5   0        8.9    0        0   1,888
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -40,4 +42,8 @@ levels in runs 1 to 4. The top's areas are its own standard cells only,
 and its overflow column gives the share of the die over comfortable
 capacity at global route. Run 35 was stopped before detailed routing.
 The slice's whole sign-off run on commit de41c85 passed 25 checks and
-failed mutants (50% of 30), gate simulation and record.
+failed mutants (50% of 30), gate simulation and record. Runs 40 and 41
+give sign-off's own figures (SS setup, worst hold, router markers and
+cell area of the top alone). In run 41 the slice passed every check but
+mutants. The file runs/signoff.csv holds the figures that sign-off
+recorded in run 41 (written by the command with --record).
