@@ -389,10 +389,19 @@ layer      width (um)   pitch (um)   role
 M1, M2     0.018        0.54         rails under the rows
 M5         0.12         5.4          vertical straps, top cells only
 M6         0.288        5.4          horizontal straps, top cells only
-M7         0.544        10.8         vertical, over slices and channels
-M8         1.6          21.6         horizontal mesh
-M9         1.6          21.6         vertical mesh, supply pins
+M7         0.544        5.4          vertical, over slices and channels
+M8         1.6          10.8         horizontal mesh
+M9         1.6          10.8         vertical mesh, supply pins
 ========== ============ ============ ====================================
+
+The first routed top had straps at twice these pitches and dropped
+8.9% on VDD. Sign-off loads each slice's whole power at one node on each
+of its four M6 supply pins, at the slice centre, and that current ran
+along the 0.288 um pin to M7 straps 4.4 and 6.4 um away. The M7 straps
+now stand on a 5.4 um pitch with a VSS and VDD pair 0.4 um either side
+of the west column's slice centre (x = 62.208 um), and the M8 and M9
+mesh on a 10.8 um pitch. The drop is then 0.64% on VDD and 0.77% on VSS,
+against the top's 2%, with the worst point at a top cell (run 42).
 
 The M8 and M9 straps of the two rails stand 1.0 um apart, which the
 kit asks of wires over 1 um wide on a long parallel run. Vias from M6
@@ -401,8 +410,8 @@ to M7 use a cut pitch of 0.078 um and vias from M8 to M9 one of
 top.
 
 The mesh is fed at bumps, each a 16 um pad over one M9 strap of its
-rail. VDD straps lie at x = 6.6 + 21.6k um and VSS straps at
-x = 4.0 + 21.6k um. The bumps of each rail stand on every second strap
+rail. VDD straps lie at x = 6.6 + 10.8k um and VSS straps at
+x = 4.0 + 10.8k um. The bumps of each rail stand on every fourth strap
 of that rail and 43.2 um apart along it, and the two rails are staggered
 by half that pitch both ways. The positions are given below, with those
 whose pad would reach the notch left out.

@@ -34,6 +34,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 39 top detailed route, final    final        18.8   0        10.1   0        0   2,010
 40 top first whole sign-off     sign-off     24.2   0        10.1   0        0   1,892
 41 top rebuilt, make signoff    sign-off     42.5   0        8.9    0        0   1,888
+42 top grid at half pitch       route        33.4   0        9.8    4 edges  0   -
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with

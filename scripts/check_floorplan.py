@@ -201,7 +201,7 @@ def next_links(design, loads, net_of, net, depth=0):
                 outputs.append(unescape(pin))
         elif pin == "SI":
             nexts.append(instance)
-        elif pin == "A" and depth < 64 and re.match(r"(BUF|INV|HB)", design["components"][instance]["master"]):
+        elif pin == "A" and depth < 64 and re.match(r"(BUF|INV|HB|CKINV)", design["components"][instance]["master"]):
             more = next_links(design, loads, net_of, net_of.get((instance, "Y")), depth + 1)
             nexts += more[0]
             outputs += more[1]

@@ -269,7 +269,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]

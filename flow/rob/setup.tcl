@@ -109,12 +109,16 @@ set notch_pin_clearance 0.15
 # Power grid
 # ============================================================================
 
+# The IR analysis loads each slice's whole power at the centre of each of
+# its M6 supply pins, so the M7 offset puts a VSS and VDD strap pair 0.4 um
+# either side of the west column's slice centre (x = 62.208 um). The east
+# column's centre then lies 1.0 um from a VDD strap.
 set rail_pitch 0.54
 set m5_strap   {width 0.12  spacing 0.072 pitch 5.4  offset 1.0}
 set m6_strap   {width 0.288 spacing 0.096 pitch 5.4  offset 1.0}
-set m7_strap   {width 0.544 spacing 0.272 pitch 10.8 offset 3.0}
-set m8_strap   {width 1.6   spacing 1.0   pitch 21.6 offset 4.0}
-set m9_strap   {width 1.6   spacing 1.0   pitch 21.6 offset 4.0}
+set m7_strap   {width 0.544 spacing 0.272 pitch 5.4  offset 2.4}
+set m8_strap   {width 1.6   spacing 1.0   pitch 10.8 offset 4.0}
+set m9_strap   {width 1.6   spacing 1.0   pitch 10.8 offset 4.0}
 
 # ============================================================================
 # Placement
