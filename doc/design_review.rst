@@ -41,15 +41,19 @@ R6   medium   A core reset during a register read makes  ``reg_ack`` stays low w
                                                          waits for every slice's ``rst_done``, and
                                                          every clock gate's enable holds the reset.
 R7   high     Window returns, completions, flush mask    The loop carries nine summary bits a slice,  top placement and global route with no
-              and commit data meet about 390 tracks at   retire fields leave a cycle after the        overflow, and the channel track counts
-              the inner corner.                          decision, and buses run on M7 over the       of the floorplan document
-                                                         columns and in the row channels.
+              and commit data meet about 390 tracks at   retire fields leave a cycle after the        overflow (run 38), and the channel track
+              the inner corner.                          decision, and buses run on M7 over the       counts of the floorplan document; the
+                                                         columns and in the row channels.             denser M7 grid of run 42 leaves 4 gcell
+                                                                                                      edges short at the inner corner, which
+                                                                                                      detailed routing closes
 R8   high     The next-head loop leaves about 27 ps of   The loop budget of the specification,        placed timing of both levels with the
               margin once skew is counted.               section 6.1, with summaries computed in the  loop's path reported by name; flat timing
-                                                         slice and 30 ps of local skew.               is not yet run
-R9   medium   Skew and insertion are not split between   The specification splits them 50, 50 and     flat clock report after the tree and after
-              the levels, so each passes alone and the   20 ps in reserve, with insertion ranges by   routing (not yet run)
-              flat design fails.                         level.
+                                                         slice and 30 ps of local skew.               across both routed levels at SS and FF
+                                                                                                      (loop +97.8 ps at SS, run 41)
+R9   medium   Skew and insertion are not split between   The specification splits them 50, 50 and     flat clock report after the tree (93.5 ps
+              the levels, so each passes alone and the   20 ps in reserve, with insertion ranges by   and 532.4 ps without wires, run 42) and
+              flat design fails.                         level.                                       after routing (44.3 ps and 637.0 ps at
+                                                                                                      SS, run 41)
 R10  medium   Setting the group count after synthesis    No change. The parameter sets capacity       cell counts at the first synthesis with
               was called logic added to reach a size.    within the accepted range only.              the chosen group count
 S1   high     A fault on a port without a record sets    Record-pending is the state of a record in   bench run ``stops`` (execution faults on
@@ -68,7 +72,8 @@ S4   medium   The faulting address is stored but no      At each split the cause
               output delivers it.                        address are captured in the registers        registers after splits of each kind
                                                          ``FAULT_INFO``, ``FAULT_LO`` and
                                                          ``FAULT_HI``.
-S5   medium   The top's IR-drop analysis names no load   The top's analysis loads each slice with     sign-off of the top (not yet run)
+S5   medium   The top's IR-drop analysis names no load   The top's analysis loads each slice with     sign-off of the top (8.9% in run 41,
+                                                                                                      0.64% after the grid change of run 42)
               for the eight slices, so it can pass while its own measured power, which contains its
               the real mesh drop fails.                  two macros at 6 mW each, at its M6 supply
                                                          pins, and the total is checked against all
