@@ -76,6 +76,10 @@ is high; a request pending across a core reset
 served after it
 a constant release latency after ``rst_n``      interface section 7
 rises
+no retire of a group before its own             specification sections 5.5, 6.1 and 8.2
+completions, for a group accepted while the
+head already points at its index (probe), after
+a flush and after a core reset
 =============================================== =====================================================
 
 The stimulus tracker adds these assertions, which use no part of the
@@ -89,6 +93,14 @@ model:
 * a group splits at its lowest live slot that stopped, with every older
   live slot completed, and commits whole otherwise;
 * no group retires before each live slot has completed.
+
+A probe is a group accepted into an empty ROB, or in the cycle of its
+predecessor's retire decision, and completed in the next cycle. The
+retire decision of the cycle after its acceptance reads its window entry
+before the allocation reaches the slices (specification section 4.2), so
+a window entry or slot status that a flush or a reset failed to clear
+retires the probe at once. The model then reports a commit in a cycle
+in which it expects none.
 
 3 Runs
 ======
@@ -113,29 +125,48 @@ run                    covers                                           finding 
                        a fault at window offsets 0 (50 cycles late),
                        1, 2 and 4, and near the cycle in which the
                        group becomes the head, on indices whose fault
-                       words hold an earlier occupant's record
-``test=reuse``         occupancies 0 to 3 after reset, after a drain    R3
+                       words hold an earlier occupant's record; a
+                       record landing at window offsets 0 to 2 on
+                       every slot; 960 groups, one every three cycles,
+                       each with one late slot that enters the window
+                       from the slot status, on every slot of every
+                       index
+``test=reuse``         occupancies 0 to 3 after reset, after a drain    R3, interface 3
                        at heads 41, ``GROUPS-1`` (wrap) and
                        ``GROUPS-2``, and after a core reset; every
-                       index on the way held a committed group
-``test=flush``         a split with the drain queue full, a group       R4, R5
-                       offered in the decision cycle, and the same
-                       indices allocated at D+8; allocation offered in
+                       index on the way held a committed group; a
+                       load-store stop on every slot of every index
+                       (960 splits)
+``test=flush``         a split with the drain queue full, a group       R4, R5,
+                       offered in the decision cycle, and the same      specification 5.5
+                       indices allocated at D+8; 120 splits of a group
+                       that stopped outside the window, each index
+                       once, on a port and stop kind that rotate, with
+                       the three groups behind it complete and a probe
+                       on each of their indices; allocation offered in
                        every cycle around splits at several depths;
                        a split with the ROB full
-``test=overflow``      three records a cycle for one slot over six      R4, interface 3
-                       cycles, oldest on the highest and on the lowest
+``test=overflow``      three records a cycle for one slot over six      R4, interface 3,
+                       cycles, oldest on the highest and on the lowest  specification 5.4
                        port; the queue held full by younger records,
-                       then an older record; a long stretch with 35%
-                       load-store faults
+                       then an older record, on every slot; a record
+                       of a group outside the window placed in each
+                       queue entry behind younger records, on each
+                       port, read into the window by the queue lookup
+                       and from the macro, with every record bit seen
+                       at 0 and at 1 in ``FAULT_LO`` and ``FAULT_HI``;
+                       a long stretch with 35% load-store faults
 ``test=regport``       every address after reset and after writes;      interface 6.2,
                        occupancy, pointers and full; throttle gaps 1,   specification 6.4
                        3, 17 and 255; throttle writes while groups
                        retire in every cycle; fault registers after
                        each stop kind
 ``test=collide``       several ports on one micro-op (fixed and random  interface 3, 2
-                       sets); a repeat of a done micro-op; slots not
-                       live and indices not allocated, later
+                       sets); stops of different groups on one slot
+                       in one cycle, the oldest on each port 1 to 11
+                       and every lower port on a younger group, on
+                       every slot; a repeat of a done micro-op; slots
+                       not live and indices not allocated, later
                        allocated; completions of flushed micro-ops in
                        every cycle from D-1 to D+7; allocation at full
                        in the cycle of a whole retire and of a split
@@ -144,7 +175,10 @@ run                    covers                                           finding 
                        reset in every reg_clk cycle of a THROTTLE
                        write and of a STATUS read; a request raised
                        during the reset; an allocation offer and a
-                       read in the first cycle after each reset
+                       read in the first cycle after each reset; a
+                       reset with the ROB full and every group
+                       complete, held by a throttle of 255, then a
+                       probe on every index
 ``test=reset_reg``     ``reg_rst_n`` for 8 cycles in mid-traffic; in    R6, interface 6.3
                        every cycle of a write and of a read; a request
                        raised during the reset; a read in the first
@@ -174,9 +208,20 @@ figure                          measured limit
 ``fault_to_redirect_cycles``    5        at most 5
 =============================== ======== ===========
 
-The twelve runs take about 8 s together in the sign-off build, against
-the 40 s allowed. All twelve also pass in the event-driven simulator,
-in four states and from random start states of ``rob``. The scoreboard
+The twelve runs take 29 s together when run one after another in the
+build of the slice's mutant check (``build/signoff/tb_mutants_slice``),
+against the 40 s allowed. That machine was loaded (load average 6) and
+ran the unchanged runs at about half their earlier speed, when the twelve
+took about 8 s. The load-store stop on every slot of every index (reuse
+run, 3.8 s) and the late-slot stream (stops run, 3.7 s) take the largest
+share. All twelve also pass in the event-driven simulator in four
+states. Random start states of ``rob`` were not run again after the
+probes, the sweeps and the queue cases were added.
+
+In that mutant check of the slice, the runs catch 20 of the 30 drawn
+faults (limit 85%) and 17 of the 20 in control logic (limit 70%). Eleven
+of the 13 survivors lie in the logic of section 6, and two are faults of
+the per-index, per-port decoders of section 7. The scoreboard
 was seen to fail once on a planted bad expectation (one mapping bit of
 one commit inverted in a copy of the model): the workload run reported
 the mismatch and ended with ``BENCH FAIL``.
@@ -232,8 +277,51 @@ model in one place.
   ports. The model applies the drop rule of specification section 5.4,
   and the overflow run checks that the oldest record is kept.
 
-6 Not covered
+6 Logic that the ports cannot show
+==================================
+
+Some slice logic changes nothing at the ports of ``rob`` for any input
+that the specification allows. A change to it can pass every run, and
+no run is written against it. The cases are listed below with the
+reason.
+
+========================================= ============================================================
+logic                                     reason
+========================================= ============================================================
+drain-queue kill of a flushed group's     After a split the ROB is empty and no record arrives until a
+entries, and the flush test of a record   group accepted at D+8 completes. An entry left valid is
+that lands in the flush cycle             written to the macro by cycle D+6, one entry a cycle, before
+                                          its index is allocated again, and a later record of that
+                                          index overwrites it.
+retire rule for a record of the group     Only a slot younger than a split can take a first record in
+cleared in its landing cycle              the decision cycle. Every other record that competes then
+                                          belongs to a flushed group, and an entry that the record
+                                          takes is written to the macro before the index is reused.
+refetch code 1 in the slot status after   A dropped record always belongs to a group that is flushed
+a drop                                    (section 5).
+window flush clear and slot valid of      The top forms a group's valid from all eight slices, so a
+one slice alone                           stale entry in one slice is hidden by the other seven until
+                                          the allocation overwrites it.
+enable of the retire output registers     The top reads them only in the cycle after a retire, when
+and reset of the live output              both are loaded from the same window entry.
+last-group term of the retire permission  When the last group retires, the window entry of the next
+                                          index is invalid in every slice, so the decision of the next
+                                          cycle retires nothing with or without the term.
+========================================= ============================================================
+
+7 Not covered
 =============
+
+* Decoders that act per group index and per port or slot in the slot
+  status, where only a full product of indices, ports and slots finds
+  every fault. The runs take a load-store stop and a late slot on every
+  slot of every index, but an execution fault or a refetch outside the
+  window reaches each index on one port only (flush run), and a drop
+  in the same edge as an execution fault of an older group outside the
+  window is made only by the random runs.
+* Each port and queue entry for a record outside the window on every
+  slot. The overflow run places such a record in each entry on each
+  port, on a random slot.
 
 * Group counts other than the package's ``GROUPS`` (48 and 96 in the
   design review's test of R3). The testbench takes ``GROUPS`` from the

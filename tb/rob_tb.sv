@@ -1204,6 +1204,46 @@ module rob_tb;
   // Test: workload
   // ==========================================================================
 
+  // A stream in which every group waits on one late slot, one group every
+  // three cycles. The late slot takes every slot of every index over eight
+  // rounds, and each group enters the window from the slot status flops
+  // before its late completion arrives.
+  task automatic late_slot_stream(int rounds);
+    group_c list[$];
+    int     total;
+    int     next;
+    int     base;
+    int     slot;
+    int     stop_at;
+
+    drain();
+    total = rounds * GROUPS;
+    for (int k = 0; k < total; k++) begin
+      list.push_back(new_group('1));
+      list[k].manual = 1;
+      offer(list[k]);
+    end
+    base    = cycle + 24;
+    next    = 0;
+    stop_at = base + 3 * total + 200;
+    while (next < total && cycle < stop_at) begin
+      // the bound is tested apart, because the sign-off build evaluates
+      // both sides of a logical and
+      while (next < total) begin
+        if (list[next].index < 0)
+          break;
+        slot = (list[next].index + next / GROUPS) % SLOTS;
+        finish_group(list[next], 0, 1, SLOTS'(1 << slot));
+        add_completion(list[next], slot, base + 3 * next - cycle, DONE_PLAIN);
+        next++;
+      end
+      step();
+    end
+    if (next < total)
+      fail($sformatf("late-slot stream stalled after %0d groups", next));
+    drain();
+  endtask
+
   task automatic test_workload();
     group_c g;
 
@@ -1251,6 +1291,24 @@ module rob_tb;
     read_faults();
   endtask
 
+  // record landing while its group waits in the window
+  task automatic window_record_case(int offset, int slot);
+    group_c list[$];
+    int     block;
+
+    block = (slot + 1) % SLOTS;
+    for (int j = 0; j <= offset; j++)
+      list.push_back(new_group('1));
+    allocate_all(list);
+    for (int j = 0; j < offset; j++)
+      finish_group(list[j], 0, 1, (j == 0) ? SLOTS'(1 << block) : '0);
+    finish_group(list[offset], 0, 1, SLOTS'(1 << slot));
+    add_completion(list[offset], slot, 4, DONE_LSU);
+    if (offset > 0)
+      add_completion(list[0], block, 12, DONE_PLAIN);
+    drain();
+  endtask
+
   task automatic test_window_offsets();
     group_c list[$];
     group_c g;
@@ -1296,6 +1354,11 @@ module rob_tb;
       drain();
       read_faults();
     end
+
+    // offsets 0 to 2 on every slot
+    for (int offset = 0; offset < WINDOW_ENTRIES; offset++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        window_record_case(offset, slot);
 
     // offset 1, with the fault near the cycle in which the group becomes the head
     for (int shift = -3; shift <= 3; shift++) begin
@@ -1379,6 +1442,7 @@ module rob_tb;
     end
 
     test_window_offsets();
+    late_slot_stream(SLOTS);
     audit();
 
     if (f2r_samples == 0)
@@ -1422,6 +1486,26 @@ module rob_tb;
     end
   endtask
 
+  // load-store stop on every slot of every index
+  task automatic record_lap();
+    group_c g;
+    int     stop_at;
+
+    drain();
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int i = 0; i < GROUPS; i++) begin
+        g = new_group(SLOTS'(1 << slot));
+        allocate(g);
+        add_completion(g, slot, 0, DONE_LSU);
+        stop_at = cycle + 40;
+        while (!g.finished && cycle < stop_at)
+          step();
+        if (!g.finished)
+          fail($sformatf("group %0d (index %0d) did not split", g.serial, g.index));
+      end
+    drain();
+  endtask
+
   task automatic test_reuse();
     knobs = quiet_knobs();
     run(4);
@@ -1433,6 +1517,7 @@ module rob_tb;
     lap_full_to(GROUPS - 2);
     occupancy_cases();
     lap_full_to(60);
+    record_lap();
     core_reset_wait();
     drain();
     occupancy_cases();
@@ -1509,6 +1594,80 @@ module rob_tb;
     drain();
   endtask
 
+  // The probe is accepted in a cycle in which the head already points at
+  // its index, so the next decision reads its window entry one cycle before
+  // the allocation reaches the slices. An entry that a flush or a reset left
+  // valid and ready then retires the probe before it has completed.
+  task automatic probe(group_c g, bit hold);
+    allocate(g);
+    if (!hold) begin
+      finish_group(g, 0, 0);
+      run(2);
+    end
+  endtask
+
+  // Split of a group that stopped outside the window, with the three groups
+  // behind it complete, then a probe on each of their indices. The last
+  // probe is held and becomes the next head.
+  task automatic flush_probe_step(ref group_c head_group, input int fillers, input int port, input outcome_t outcome);
+    group_c list[$];
+    group_c target;
+    group_c probes[3];
+    int     slot;
+    int     stop_at;
+
+    for (int i = 0; i < fillers; i++)
+      list.push_back(new_group('1));
+    target = new_group('1);
+    list.push_back(target);
+    for (int i = 0; i < 3; i++)
+      list.push_back(new_group('1));
+    allocate_all(list);
+
+    slot = pick(0, SLOTS - 1);
+    foreach (list[i])
+      if (list[i] != target)
+        finish_group(list[i], 0, 1);
+    finish_group(target, 0, 1, SLOTS'(1 << slot));
+    add_completion(target, slot, 1, outcome, port);
+    run(4);
+    finish_group(head_group, 0, 0);
+
+    stop_at = cycle + 200;
+    while (!target.finished && cycle < stop_at)
+      step();
+    if (!target.finished)
+      fail($sformatf("group %0d (index %0d) did not split", target.serial, target.index));
+
+    for (int i = 0; i < 3; i++) begin
+      probes[i] = new_group('1);
+      probe(probes[i], i == 2);
+    end
+    head_group = probes[2];
+  endtask
+
+  // Each step moves the head by six, and every twentieth step by seven, so
+  // that the stopping group takes every index once.
+  task automatic flush_probe_sweep();
+    group_c   head_group;
+    int       port;
+    outcome_t outcome;
+
+    drain();
+    head_group = new_group('1);
+    allocate(head_group);
+    for (int i = 0; i < GROUPS; i++) begin
+      port = i % CMP_PORTS;
+      if ((i / CMP_PORTS) % 2 == 1)
+        outcome = DONE_REFETCH;
+      else
+        outcome = (port < LSF_FIRST) ? DONE_EXEC : DONE_LSU;
+      flush_probe_step(head_group, (i % 20 == 19) ? 3 : 2, port, outcome);
+    end
+    finish_group(head_group, 0, 0);
+    drain();
+  endtask
+
   task automatic test_flush();
     group_c head_group;
     int     waits[5] = '{3, 6, 12, 30, 60};
@@ -1517,6 +1676,9 @@ module rob_tb;
     run(4);
     for (int shift = -1; shift <= 1; shift++)
       flush_with_full_queue(shift);
+
+    // window entries cleared by the flush, on every index
+    flush_probe_sweep();
 
     // allocation offered in every cycle around a split
     knobs.auto_complete = 1;
@@ -1555,10 +1717,99 @@ module rob_tb;
   // Test: overflow
   // ==========================================================================
 
-  task automatic test_overflow();
+  // A load-store record of a group outside the window, queued behind
+  // records of younger groups on the same slot, so that it lands in the
+  // given queue entry. The head is released shift cycles after the record
+  // is at its port, which takes the record into the window from the landing
+  // register, the queue or the macro.
+  task automatic deep_record_case(int entry, int shift, int port, bit [RECORD_W-1:0] record, bit even);
+    int     pattern[4][$] = '{'{}, '{2, 1}, '{3, 1, 1}, '{3, 2, 1, 1, 1}};
+    group_c head_group;
+    group_c target;
+    group_c list[$];
+    group_c younger[$];
+    int     slot;
+    int     lead;
+    int     next;
+    int     on;
+
+    // With even set, the target takes an even index and a younger group of
+    // odd distance has the last record on the middle port, so that a
+    // group index mixed with that port's landing register differs in bit 0.
+    drain();
+    head_group = new_group('1);
+    list.push_back(new_group('1));
+    list.push_back(new_group('1));
+    if ((int'(alloc_id) + 3) % 2 != (even ? 0 : 1))
+      list.push_back(new_group('1));
+    target = new_group('1);
+    list.push_back(target);
+    for (int i = 0; i < 8; i++) begin
+      younger.push_back(new_group('1));
+      list.push_back(younger[i]);
+    end
+    allocate(head_group);
+    allocate_all(list);
+
+    slot = pick(0, SLOTS - 1);
+    finish_group(head_group, 0, 1, 8'b1000_0000);
+    foreach (list[i])
+      finish_group(list[i], 0, 1, (list[i].serial >= target.serial) ? SLOTS'(1 << slot) : '0);
+
+    // Records of younger groups, one cycle after another. The oldest of a
+    // cycle takes the highest port in use, so that no other record on the
+    // last port goes to the target's entry.
+    lead = 3 + pattern[entry].size();
+    next = 0;
+    foreach (pattern[entry][t])
+      for (int k = 0; k < pattern[entry][t]; k++) begin
+        if (even && pattern[entry][t] < LSF_PORTS)
+          on = CMP_PORTS - 2 - k;
+        else
+          on = CMP_PORTS - 1 - k;
+        add_completion(younger[next], slot, 3 + t, DONE_LSU, on);
+        next++;
+      end
+    add_completion(target, slot, lead, DONE_LSU, port);
+    schedule[schedule.size()-1].record = record;
+    for (int k = next; k < younger.size(); k++)
+      add_completion(younger[k], slot, lead + pick(1, 4), DONE_PLAIN);
+    add_completion(head_group, 7, lead + shift, DONE_PLAIN);
+    drain();
+    reg_load(REG_FAULT_LO);
+    reg_load(REG_FAULT_HI);
+  endtask
+
+  task automatic full_queue_case(int slot, bit read_back);
     group_c head_group;
     group_c younger[$];
-    int     first;
+
+    head_group = new_group('1);
+    allocate(head_group);
+    for (int i = 0; i < 7; i++)
+      younger.push_back(new_group('1));
+    allocate_all(younger);
+    finish_group(head_group, 0, 1, SLOTS'(1 << ((slot + 1) % SLOTS)));
+    foreach (younger[i])
+      finish_group(younger[i], 0, 1, SLOTS'(1 << slot));
+    add_completion(younger[2], slot, 3, DONE_LSU, 9);
+    add_completion(younger[3], slot, 3, DONE_LSU, 10);
+    add_completion(younger[4], slot, 3, DONE_LSU, 11);
+    add_completion(younger[5], slot, 4, DONE_LSU, 9);
+    add_completion(younger[6], slot, 4, DONE_LSU, 11);
+    add_completion(younger[1], slot, 5, DONE_LSU, 10);
+    add_completion(younger[0], slot, 8, DONE_PLAIN);
+    add_completion(head_group, (slot + 1) % SLOTS, 10, DONE_PLAIN);
+    drain();
+    if (read_back)
+      read_faults();
+  endtask
+
+  task automatic test_overflow();
+    group_c            head_group;
+    group_c            younger[$];
+    int                first;
+    bit [RECORD_W-1:0] record;
 
     knobs = quiet_knobs();
     run(4);
@@ -1586,26 +1837,10 @@ module rob_tb;
       read_faults();
     end
 
-    // the queue held full by four younger records, then one older record
-    younger.delete();
-    head_group = new_group('1);
-    allocate(head_group);
-    for (int i = 0; i < 7; i++)
-      younger.push_back(new_group('1));
-    allocate_all(younger);
-    finish_group(head_group, 0, 1, 8'b0000_0001);
-    foreach (younger[i])
-      finish_group(younger[i], 0, 1, 8'b0000_0100);
-    add_completion(younger[2], 2, 3, DONE_LSU, 9);
-    add_completion(younger[3], 2, 3, DONE_LSU, 10);
-    add_completion(younger[4], 2, 3, DONE_LSU, 11);
-    add_completion(younger[5], 2, 4, DONE_LSU, 9);
-    add_completion(younger[6], 2, 4, DONE_LSU, 11);
-    add_completion(younger[1], 2, 5, DONE_LSU, 10);
-    add_completion(younger[0], 2, 8, DONE_PLAIN);
-    add_completion(head_group, 0, 10, DONE_PLAIN);
-    drain();
-    read_faults();
+    // the queue held full by four younger records, then one older record,
+    // on every slot
+    for (int slot = 0; slot < SLOTS; slot++)
+      full_queue_case(slot, slot == 2);
 
     // overflow on one slot while the next slot takes the oldest stop
     younger.delete();
@@ -1626,6 +1861,21 @@ module rob_tb;
     add_completion(head_group, 0, 12, DONE_PLAIN);
     drain();
     read_faults();
+
+    // a record read back from each queue entry by the lookup and from the
+    // macro, on every port, with each record bit seen at 0 and at 1
+    for (int entry = 0; entry < DRAIN_ENTRIES; entry++) begin
+      record = {$urandom(), $urandom()};
+      for (int port = LSF_FIRST; port < CMP_PORTS; port++) begin
+        if (port == CMP_PORTS - 1)
+          record = {$urandom(), $urandom()};
+        deep_record_case(entry, (port - LSF_FIRST) % (entry + 1) - 1, port, record, port % 2 == 1);
+        deep_record_case(entry, entry, port, ~record, port % 2 == 0);
+        record = ~record;
+      end
+    end
+    deep_record_case(0, -3, LSF_FIRST, {$urandom(), $urandom()}, 0);
+    deep_record_case(3, -2, CMP_PORTS - 1, {$urandom(), $urandom()}, 1);
 
     // records keep flowing on every slot for a long stretch
     knobs.auto_alloc    = 1;
@@ -1824,6 +2074,29 @@ module rob_tb;
     drain();
   endtask
 
+  // Stops on one slot of several groups in one cycle. The oldest group
+  // takes the highest port and every lower port stops a younger group.
+  task automatic stops_on_one_slot(int port, int slot);
+    group_c target;
+    group_c younger[$];
+
+    drain();
+    target = new_group('1);
+    allocate(target);
+    for (int k = 0; k < port; k++) begin
+      younger.push_back(new_group('1));
+      allocate(younger[k]);
+    end
+    finish_group(target, 0, 1, SLOTS'(1 << slot));
+    foreach (younger[k])
+      finish_group(younger[k], 0, 1, SLOTS'(1 << slot));
+    run(3);
+    add_completion(target, slot, 0, (port < LSF_FIRST && port % 2 == 0) ? DONE_EXEC : DONE_REFETCH, port);
+    foreach (younger[k])
+      add_completion(younger[k], slot, 0, (k < LSF_FIRST) ? DONE_EXEC : DONE_LSU, k);
+    drain();
+  endtask
+
   task automatic test_collide();
     group_c g;
     int     index;
@@ -1843,6 +2116,11 @@ module rob_tb;
     multi_case('{9, 10, 11}, '{DONE_LSU, DONE_LSU, DONE_LSU}, 3);
     for (int i = 0; i < 12; i++)
       multi_case('{pick(0, 5), pick(6, 11)}, '{any_outcome(), any_outcome()}, pick(0, SLOTS - 1));
+
+    // stops of different groups on one slot in one cycle
+    for (int port = 1; port < CMP_PORTS; port++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        stops_on_one_slot(port, slot);
 
     // a micro-op already done
     g = new_group('1);
@@ -1939,11 +2217,43 @@ module rob_tb;
       end
   endtask
 
+  // Core reset with every index allocated and complete, then a probe on
+  // every index. The throttle holds the head so that the ROB stays full.
+  task automatic reset_full_rob();
+    group_c g;
+    knobs_t saved;
+
+    drain();
+    reg_store(REG_THROTTLE, 255);
+    saved = knobs;
+    knobs.auto_complete = 1;
+    knobs.latency_max   = 2;
+    for (int i = 0; i < GROUPS + 1; i++)
+      offer(new_group('1));
+    while (offer_q.size() > 0)
+      step();
+    run(8);
+    knobs = saved;
+    if (model.count != GROUPS)
+      fail($sformatf("occupancy %0d before the reset, expected %0d", model.count, GROUPS));
+
+    core_reset_wait();
+    g = new_group('1);
+    probe(g, 0);
+    drain();
+    for (int i = 0; i < GROUPS; i++) begin
+      g = new_group('1);
+      probe(g, 0);
+    end
+    drain();
+  endtask
+
   task automatic test_reset_core();
     knobs = quiet_knobs();
     run(4);
     reset_mid_traffic(1, 0);
     phase_loop(1, 0);
+    reset_full_rob();
 
     // a request raised while the core domain is in reset
     read_after_reset = 0;
