@@ -400,8 +400,9 @@ of its four M6 supply pins, at the slice centre, and that current ran
 along the 0.288 um pin to M7 straps 4.4 and 6.4 um away. The M7 straps
 now stand on a 5.4 um pitch with a VSS and VDD pair 0.4 um either side
 of the west column's slice centre (x = 62.208 um), and the M8 and M9
-mesh on a 10.8 um pitch. The drop is then 0.64% on VDD and 0.77% on VSS,
-against the top's 2%, with the worst point at a top cell (run 42).
+mesh on a 10.8 um pitch. The drop is then 4.35% on VDD and 2.62% on
+VSS at the centre of u_slice_3, against the top's 2% (run 43), and it
+stays an open item.
 
 The M8 and M9 straps of the two rails stand 1.0 um apart, which the
 kit asks of wires over 1 um wide on a long parallel run. Vias from M6

@@ -29,21 +29,31 @@ ends.
 3 Result
 ========
 
-The top was rebuilt from the floorplan and its final DEF given to the
-sign-off IR check alone. The figures are given below.
+A first check of the rebuilt top's final DEF with the IR check alone
+read 0.64% on VDD and 0.77% on VSS. That run is void: it ran in a build
+folder without the slice's sign-off report, so the eight slices carried
+no power, and its worst point was a top cell. The whole run of the same
+layout (run 43), with every slice loaded, gives the figures below.
 
 =================================== ============ ============
-figure                              run 41       run 42
+figure                              run 41       run 43
 =================================== ============ ============
-static drop, VDD                    8.91%        0.64%
-static drop, VSS                    6.61%        0.77%
-worst point                         u_slice_6    top cell at (10.0, 243.3)
+static drop, VDD                    8.91%        4.35%
+static drop, VSS                    6.61%        2.62%
+worst point                         u_slice_6    u_slice_3
+slice centre voltages, VDD (V)      0.638-0.662  0.670-0.679
 M7 capacity at global route         1,724,872    1,465,597
 gcell edges short, last global route 0           4
 router markers                      0            0
-setup at SS, flow (ps)              +39.1        +33.4 (route stage)
-hold at FF, flow (ps)               +9.2         +9.8 (route stage)
 =================================== ============ ============
+
+The slice centres of the west column now sit 0.4 um from their M7
+straps, and u_slice_3 in the east column 1.0 um from one. The largest
+currents around u_slice_3 are 5 to 7 mA on the M6 pin next to the
+strap and 3 to 4 mA on the M8 straps west of it, so most of the
+remaining 30 mV lies in the M8 and M9 mesh between the bumps and the
+slice centres. The drop stays open. The next attempt is a wider M8 and
+M9 mesh and an M7 strap pair over the east column's slice centre too.
 
 The final stage of this build stopped in the scan chain trace:
 
@@ -55,4 +65,4 @@ Repair had put a clock inverter cell (``CKINVDCx16``) on the flush-mask
 bit that also feeds the next flop's scan input, and the trace followed
 only buffers, inverters and hold cells by name. The trace of the layout
 flow and the one of the floorplan check now follow ``CKINV`` cells too.
-The whole sign-off of the rebuilt top is run 43.
+
