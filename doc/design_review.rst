@@ -73,9 +73,8 @@ S4   medium   The faulting address is stored but no      At each split the cause
                                                          ``FAULT_INFO``, ``FAULT_LO`` and
                                                          ``FAULT_HI``.
 S5   medium   The top's IR-drop analysis names no load   The top's analysis loads each slice with     sign-off of the top (8.9% in run 41,
-                                                                                                      4.35% after the grid change of run 42)
-              for the eight slices, so it can pass while its own measured power, which contains its
-              the real mesh drop fails.                  two macros at 6 mW each, at its M6 supply
+              for the eight slices, so it can pass while its own measured power, which contains its   4.35% after the grid change of run 42,
+              the real mesh drop fails.                  two macros at 6 mW each, at its M6 supply    open)
                                                          pins, and the total is checked against all
                                                          eight.
 ==== ======== ========================================== ============================================ ==========================================
