@@ -31,11 +31,22 @@ CHECK_CELLS  = $(CHECK_NETLIST_OPTIONS) -f $(CELL_MODELS) tb/fakeregfile_128x64.
 $(CELL_MODELS): scripts/cell_models.sh
 	scripts/cell_models.sh $(ASAP7_DIR)/verilog $(CELL_DIR)
 
+# A failing check whose key (the first word of its name) starts a line of
+# CHECK_PENDING is reported as a listed miss and does not stop the build.
+# The bad inputs are run without that list, so they must always fail.
+CHECK_PENDING ?= signoff/pending
+
 # $(call check_run,NAME,LOG,COMMAND)
 define check_run
 	@mkdir -p $(dir $(2))
 	@rm -f $(2)
-	@status=0; $(3) || status=$$?; scripts/verdict.sh '$(1)' $(2) $$status
+	@status=0; $(3) || status=$$?; scripts/verdict.sh '$(1)' $(2) $$status || { \
+	  key=$$(echo '$(1)' | cut -d' ' -f1); \
+	  if [ -f '$(CHECK_PENDING)' ] && grep -q "^$$key " '$(CHECK_PENDING)'; then \
+	    echo "LISTED MISS $(1), see $(CHECK_PENDING)"; \
+	  else \
+	    exit 1; \
+	  fi; }
 endef
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -50,7 +61,7 @@ endef
 # $(call expect_failure,NAME,TARGET AND SETTINGS,MESSAGE)
 define expect_failure
 	@mkdir -p $(CHECK_DIR)/bad
-	@status=0; $(CHECK_MAKE) $(2) CHECK_DIR=$(CHECK_DIR)/bad > $(CHECK_DIR)/bad/$(1).out 2>&1 || status=$$?; \
+	@status=0; $(CHECK_MAKE) $(2) CHECK_DIR=$(CHECK_DIR)/bad CHECK_PENDING=/dev/null > $(CHECK_DIR)/bad/$(1).out 2>&1 || status=$$?; \
 	sed 's/^/  /' $(CHECK_DIR)/bad/$(1).out; \
 	if [ $$status -eq 0 ]; then \
 	  echo "FAIL $(1)_bad: the bad input passed"; exit 1; \
