@@ -35,6 +35,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 40 top first whole sign-off     sign-off     24.2   0        10.1   0        0   1,892
 41 top rebuilt, make signoff    sign-off     42.5   0        8.9    0        0   1,888
 42 top grid at half pitch       route        33.4   0        9.8    4 edges  0   -
+43 make signoff, new grid       sign-off     38.3   0        9.8    4 edges  0   1,916
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -47,4 +48,5 @@ failed mutants (50% of 30), gate simulation and record. Runs 40 and 41
 give sign-off's own figures (SS setup, worst hold, router markers and
 cell area of the top alone). In run 41 the slice passed every check but
 mutants. The file runs/signoff.csv holds the figures that sign-off
-recorded in run 41 (written by the command with --record).
+recorded in run 43 (written by the command with --record), and
+runs/signoff the verdict lines of that run (written by make excerpts).

@@ -2,19 +2,19 @@ name,figure,value
 rob,bench_completion_to_commit_cycles,5
 rob,bench_fault_to_redirect_cycles,5
 rob,bench_retired_groups_per_kcycle,1000
-rob,cell_area_um2,1888.11
+rob,cell_area_um2,1915.9
 rob,core_area_um2,96639.5
 rob,die_area_um2,96648
 rob,excepted_endpoints,320
 rob,exceptions,14
-rob,hold_slack_ns,0.008882
+rob,hold_slack_ns,0.009756
 rob,max_delays_ns,15.952
 rob,period_ns,0.952
-rob,power_mw,209.72
-rob,setup_slack_ns,0.042546
+rob,power_mw,210.026
+rob,setup_slack_ns,0.03833
 rob,synth_cells,4837
 rob,timed_endpoints,16470
-rob,wire_length_um,603132
+rob,wire_length_um,611571
 rob_slice,bench_completion_to_commit_cycles,5
 rob_slice,bench_fault_to_redirect_cycles,5
 rob_slice,bench_retired_groups_per_kcycle,1000
