@@ -614,3 +614,10 @@ the slice clock pins at 368.9 to 375.0 ps. With the slice's own 233.6 to
 so the flat range is 593.6 to 630.2 ps (36.6 ps). At FF the flat range is
 318.7 to 348.7 ps. These flat figures are estimates from the stages'
 reports.
+
+The figures above are those of run 39. After the grid change of run 42
+the whole sign-off of run 43 gives +38.3 ps of setup at SS and +9.8 ps
+of hold, and the project's flat clock report over both routed levels
+gives 56.3 ps of skew and 656.5 ps of insertion at SS. That insertion is
+over the 640 ps limit and is an open item: the top's routed tree came
+out 27 ps slower than before the grid change, with the same aims.
