@@ -13,44 +13,48 @@ The block is built as eight identical hardened slot slices (`rob_slice`,
 one per slot position, each with two 128x64 register-file macros) under
 a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 
-<img src="doc/images/rob.png" alt="Placed top" width="360">
+<img src="doc/images/rob.png" alt="Routed top" width="300"> <img src="doc/images/rob_slice.png" alt="Routed slice" width="300">
 
 ## Status
 
-**Not signed off.** The slice is routed and its whole sign-off run
-passes 25 checks and fails three (mutants, gate simulation, record).
-The top is routed with zero router markers and streamed to GDS, and
-its slack, electrical, clock, routing, placement, macro and grid
-sign-off groups pass (setup +24.2 ps, hold +10.1 ps, runs 36 to 39),
-but it has had no whole sign-off run. The late change (the interface
-ECO) has not been started. The figures
-below come from commit de41c85, from the slice's whole sign-off run
-(build/signoff/rob_slice_full2) and the runs named in
-[runs/runs.rst](runs/runs.rst). Every open item is listed in
-[signoff/pending](signoff/pending).
+**Not signed off.** Both levels are routed with no router marker,
+streamed to GDS and taken through the whole sign-off by `make signoff`
+(run 43 in [runs/runs.rst](runs/runs.rst)). The slice passes every
+check but mutants. The top passes slack, clocks, electrical, routing,
+DRC, LVS, power, equivalence, gate simulation and coverage, fails
+static IR drop and is open on mutants and on the slice's level. The
+project's own checks pass on the routed netlists except the flat clock
+insertion. The RTL is frozen (specification section 11). The late
+change (the interface ECO) has not been started. Every open item stands
+in [signoff/pending](signoff/pending) with its figure.
 
-The targets are compared with the measured results below. SS is
-0.63 V and 100 C, with 5% OCV. Macro timing rests on a typical-only
-model of the register file, so every figure that involves it is an
-estimate.
+The targets are compared with the measured results below. The figures
+come from `make signoff` on commit dfffc19 (verdict lines in
+[runs/signoff](runs/signoff), figures in
+[runs/signoff.csv](runs/signoff.csv)), and the mutant figures from the
+mutant check alone with the bench of commit 2d67a80. SS is 0.63 V and
+100 C, with 5% OCV. Macro timing rests on a typical-only model of the
+register file, so every figure that involves it is an estimate.
 
-| target | limit | slice | top | source |
+| target | limit | slice | top | flat (both levels) |
 |---|---|---|---|---|
-| setup slack at SS | >= 0 | +28.8 ps, routed | +45.7 ps after the tree, estimated wires | slice sign-off run; run 34 |
-| hold slack at SS and FF | >= 0 | +9.8 ps, routed | -98 ps after the tree, open | slice sign-off run; run 34 |
-| clock insertion | slice 210 to 250 ps, top 580 to 640 ps, flat <= 640 ps | 242.1 ps | registers 607 ps, slice pins 395 ps (plan 370 to 390) | slice sign-off run; run 34 |
-| clock skew | slice <= 50 ps, flat <= 120 ps | 22.5 ps | 15.1 ps over its own registers; flat not measured | slice sign-off run; run 34 |
-| groups retired per 1,000 cycles | >= 1000 | 1000 | 1000 | bench run workload |
-| completion to commit | <= 6 cycles | 5 | 5 | bench run workload |
-| fault to redirect | <= 5 cycles | 5 | 5 | bench run stops |
-| SLVT share of cells | <= 28% | 17.0%, routed | 0.6% synthesized | slice run 13; SLVT check |
-| utilization at RTL freeze | 62% | 62.1% synthesized, 74.6% routed with fill excluded | not applicable | floorplan |
-| channels between slices | <= 12 um | not applicable | 12.0 and 11.88 um | floorplan check |
-| static IR drop | slice 1%, top 2% | passes the slice's 1% limit | not run | slice sign-off run |
-| router violations | 0 | 0 | not routed | slice run 13 |
-| cells | planned 35,000 a slice, 25,000 top | 18,475 synthesized at 120 groups | 4,845 synthesized | runs 3 and 4 |
-| power at the workload | none | 24.8 mW | not run | slice sign-off run |
-| equivalence of the routed netlist | proved | proved | not routed | make equiv-final |
+| setup slack at SS | >= 0 | +28.8 ps | +38.3 ps | +36.1 ps, loop +86.9 ps |
+| hold slack at SS and FF | >= 0 | +9.8 ps | +9.8 ps | +2.5 ps at FF |
+| clock insertion | slice 210 to 250 ps, top 580 to 640 ps, flat <= 640 ps | 242.1 ps | 633.5 ps mean | **656.5 ps (open)** |
+| clock skew | slice <= 50 ps, flat <= 120 ps | 22.5 ps | 29.8 ps | 56.3 ps |
+| groups retired per 1,000 cycles | >= 1000 | 1000 | 1000 | |
+| completion to commit | <= 6 cycles | 5 | 5 | |
+| fault to redirect | <= 5 cycles | 5 | 5 | |
+| SLVT share of cells | <= 28% | 17.4% | 24.7% | 18.0% |
+| utilization at RTL freeze | 62% | 62.1% synthesized, 74.6% routed | not applicable | |
+| channels between slices | <= 12 um | not applicable | 12.0 and 11.88 um | |
+| static IR drop | slice 1%, top 2% | 0.93% | **4.35% VDD, 2.62% VSS (open)** | |
+| router and DRC markers | 0 | 0 | 0 | |
+| coverage of lines and branches | >= 90% | 100%, 100% | 100%, 99.4% | |
+| mutants caught | 85% of 30, 70% of 20 in control | **66.7% (open)**, 85% | **76.7%, 65% (open)** | |
+| cells | planned 35,000 a slice, 25,000 top | 18,477 synthesized | 4,845 synthesized | 152,600 |
+| power at the workload | none | 24.8 mW | 210.0 mW | |
+| routed netlist equal to the RTL | proved | proved | proved | |
 
 ## Building
 
@@ -62,7 +66,8 @@ folder `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: design, bench and mutant sign-off checks, the testbench in the simulator, synthesis, equivalence, early sign-off, the slice through routing with its layout and timing sign-off groups and routed proof, the top through placement, the floorplan check and the project's own checks |
+| `make ci` | the test command: design, bench, coverage and mutant sign-off checks, the testbench in the simulator, synthesis, equivalence, early sign-off, both levels through detailed routing with their layout and timing sign-off groups and routed proofs, the floorplan check, and the project's own checks on the routed netlists and on their bad inputs |
+| `make signoff` | rebuilds both levels to GDS and runs the whole sign-off of the slice and then the top, the routed proofs, the project's own checks, the pictures and the report excerpts |
 | `make synth` | synthesis of the slice and the top |
 | `make place` | floorplan and placement of both levels |
 | `make bench` | the twelve testbench runs in the simulator |
@@ -82,15 +87,25 @@ folder `build/` may be a link to a cache folder.
 
 ## Open items
 
-- The routed top has had no whole sign-off run (DRC, LVS, IR drop and
-  power of the top are not run), and the routed top is not yet in CI.
-- Mutant scores are open: 67% of 30 and 60% of 20 in control logic at
-  the top, 50% of 30 at the slice (limits 85% and 70%). The survivors
-  sit in the flush and retire kills of the drain queue and window, the
-  drop path and the pointers' last-group test, and need better tests.
-- The placed top has 3.9% of its rows beyond the tap distance (limit
-  2%) where the vertical channel is blocked.
-- Gate simulation stops on the retire unit's window assertion before
-  the reset has acted from a random start.
-- `make signoff` (a whole run of every level from a clean checkout) is
-  not defined yet, and the late change has not been started.
+- Mutants: 66.7% of 30 at the slice, and 76.7% of 30 and 65% of 20 in
+  control logic at the top (limits 85% and 70%). Eleven slice survivors
+  and seven top survivors change nothing at the ports for any input
+  that the specification allows (doc/verification.rst section 6), so
+  the bench cannot catch them. The rest sit in per-index decoders of
+  execution faults and dropped records that the runs do not reach.
+- Static IR drop of the top: 4.35% on VDD and 2.62% on VSS against 2%
+  (8.9% before the grid change of run 42). Sign-off loads each slice's
+  whole power at the centre of each of its M6 supply pins, and most of
+  the remaining drop lies in the M8 and M9 mesh around those points.
+- Flat clock insertion: 656.5 ps at SS against 640 ps. The top's routed
+  tree came out 27 ps slower after the grid change, with the same aims.
+- The top's levels check stays open until the slice passes whole.
+- The late change (the interface ECO) has not been started.
+- CI took 70 minutes on a shared machine (the aim is 30).
+- Weaknesses: the latch model of the clock gate cell
+  (tb/ICGx2_ASAP7_75t_L.sv) can keep a stale enable when an input
+  changes while the clock is low; the bench does not run GROUPS of 48
+  or 96; the drain queue's flush kill, its retire rule and the pointers'
+  last-group term are redundant at the ports; random start states of
+  the top were not rerun after the latest bench additions outside the
+  sign-off's gate simulation.
