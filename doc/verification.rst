@@ -215,8 +215,10 @@ ran the unchanged runs at about half their earlier speed, when the twelve
 took about 8 s. The load-store stop on every slot of every index (reuse
 run, 3.8 s) and the late-slot stream (stops run, 3.7 s) take the largest
 share. All twelve also pass in the event-driven simulator in four
-states. Random start states of ``rob`` were not run again after the
-probes, the sweeps and the queue cases were added.
+states. With the probes, the sweeps and the queue cases added, the
+sign-off's gate simulation passes at both levels on the synthesized and
+the final netlists, from three random starts and from all ones (24 of
+24 items each).
 
 In that mutant check of the slice, the runs catch 20 of the 30 drawn
 faults (limit 85%) and 17 of the 20 in control logic (limit 70%). Eleven

@@ -32,7 +32,9 @@ The targets are compared with the measured results below. The figures
 come from `make signoff` on commit dfffc19 (verdict lines in
 [runs/signoff](runs/signoff), figures in
 [runs/signoff.csv](runs/signoff.csv)), and the mutant figures from the
-mutant check alone with the bench of commit 2d67a80. SS is 0.63 V and
+mutant check alone with the bench of commit 2d67a80, with which gate
+simulation also passes at both levels (24 of 24 items each, from three
+random starts and from all ones). SS is 0.63 V and
 100 C, with 5% OCV. Macro timing rests on a typical-only model of the
 register file, so every figure that involves it is an estimate.
 
@@ -106,6 +108,4 @@ folder `build/` may be a link to a cache folder.
   (tb/ICGx2_ASAP7_75t_L.sv) can keep a stale enable when an input
   changes while the clock is low; the bench does not run GROUPS of 48
   or 96; the drain queue's flush kill, its retire rule and the pointers'
-  last-group term are redundant at the ports; random start states of
-  the top were not rerun after the latest bench additions outside the
-  sign-off's gate simulation.
+  last-group term are redundant at the ports.
