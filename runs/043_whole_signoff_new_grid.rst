@@ -54,11 +54,21 @@ The own checks on the final netlists gave:
 
 * The top's routed tree came out 27 ps slower than in run 41 (mean of
   its registers 606.7 to 633.5 ps) with nothing changed but the grid.
-  The tree is aimed on estimated wires by the offsets of run 37, and the
-  cause of the slower routes has not been traced yet (the clock routes
-  share M7 with the twice as dense straps). The flat insertion then
-  passes its limit at the top's allocation strip. The next build can
-  lower the aim of the top's registers by that amount.
+  The clock stage's own log shows where:
+
+  .. code-block:: text
+
+     cts: registers 307.9 ps, slice pins 203.0 ps, gap to the slice insertion -150.8 ps
+     cts: registers 644.3 ps, slice pins 379.1 ps, slice pins aimed at 376.0 ps
+
+  The register tree came out 47 ps quicker than in run 41 (355.0 ps),
+  so the delay chain in front of it had to make up 150.8 ps instead of
+  108.0 ps, and it ended 39 ps past the registers' aim of about 605 ps
+  (slice pins at 376 ps, the slice's 242 ps inside, 13 ps of lead). The
+  chain is sized from the delay of its first cells, so a long chain
+  overshoots. The flat insertion then passes its limit at the top's
+  allocation strip. The next build measures the chain after it is
+  built and trims it to the aim.
 * Flat hold at FF fell from 9.2 to 2.5 ps for the same reason, and
   stays positive.
 * The IR drop is discussed in run 42.
