@@ -99,8 +99,9 @@ folder `build/` may be a link to a cache folder.
   (8.9% before the grid change of run 42). Sign-off loads each slice's
   whole power at the centre of each of its M6 supply pins, and most of
   the remaining drop lies in the M8 and M9 mesh around those points.
-- Flat clock insertion: 656.5 ps at SS against 640 ps. The top's routed
-  tree came out 27 ps slower after the grid change, with the same aims.
+- Flat clock insertion: 656.5 ps at SS against 640 ps. After the grid
+  change the delay chain that balances the top's registers to the
+  slices overshot their aim by 39 ps (run 43).
 - The top's levels check stays open until the slice passes whole.
 - The late change (the interface ECO) has not been started.
 - CI took 70 minutes on a shared machine (the aim is 30).
