@@ -104,7 +104,7 @@ folder `build/` may be a link to a cache folder.
   slices overshot their aim by 39 ps (run 43).
 - The top's levels check stays open until the slice passes whole.
 - The late change (the interface ECO) has not been started.
-- CI took 70 minutes on a shared machine (the aim is 30).
+- CI took 46 minutes in a fresh clone on a shared machine (the aim is 30).
 - Weaknesses: the latch model of the clock gate cell
   (tb/ICGx2_ASAP7_75t_L.sv) can keep a stale enable when an input
   changes while the clock is low; the bench does not run GROUPS of 48
