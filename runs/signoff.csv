@@ -36,6 +36,7 @@ rob_slice_eco,bench_retired_groups_per_kcycle,1000
 rob_slice_eco,cell_area_um2,3161.1
 rob_slice_eco,core_area_um2,5017.39
 rob_slice_eco,die_area_um2,5374.77
+rob_slice_eco,eco_changed_cells,0
 rob_slice_eco,excepted_endpoints,0
 rob_slice_eco,exceptions,2
 rob_slice_eco,hold_slack_ns,0.009816
