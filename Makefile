@@ -130,16 +130,17 @@ equiv-final-rob: build/rob/layout/final.v
 	$(call prove,rob,$(SYNTH_DIR_rob),build/rob/equiv_final,$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob),$<,scan_out)
 
 # The ECO revision's routed netlists are proved against the RTL in the
-# same way.
+# same way. The proof's folder stands beside the base's synthesis folder,
+# because the proof runs in their common parent.
 .PHONY: equiv-eco equiv-eco-rob_slice equiv-eco-rob
 
 equiv-eco: equiv-eco-rob_slice equiv-eco-rob
 
 equiv-eco-rob_slice: $(ECO_SLICE)/final.v
-	$(call prove,rob_slice,$(SYNTH_DIR_rob_slice),build/eco/rob_slice/equiv,$(SOURCES_rob_slice),$(BLACKBOXES_rob_slice),$(CLOCKS_rob_slice),$<,scan_out)
+	$(call prove,rob_slice,$(SYNTH_DIR_rob_slice),build/rob_slice/equiv_eco,$(SOURCES_rob_slice),$(BLACKBOXES_rob_slice),$(CLOCKS_rob_slice),$<,scan_out)
 
 equiv-eco-rob: $(ECO_TOP)/final.v
-	$(call prove,rob,$(SYNTH_DIR_rob),build/eco/rob/equiv,$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob),$<,scan_out)
+	$(call prove,rob,$(SYNTH_DIR_rob),build/rob/equiv_eco,$(SOURCES_rob),$(BLACKBOXES_rob),$(CLOCKS_rob),$<,scan_out)
 
 # ============================================================================
 # Testbench
@@ -301,12 +302,34 @@ signoff-whole-rob_slice_eco: | signoff-whole-rob_slice
 signoff-whole-rob_eco: signoff-whole-rob_slice_eco
 
 # ============================================================================
+# Release runs
+# ============================================================================
+
+# Each configuration once more under the release bars, on the build of a
+# whole make signoff, whose records they compare with runs/signoff.csv.
+# The slices go first, so that each top finds its slice's runs complete.
+RELEASE_DIR ?= build/signoff/release
+
+.PHONY: release $(addprefix release-,$(WHOLE_RUNS))
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 release-rob_slice release-rob_slice_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 release-rob release-rob_eco || status=1; \
+	$(MAKE) --no-print-directory release-excerpts || status=1; \
+	exit $$status
+
+$(addprefix release-,$(WHOLE_RUNS)): release-%:
+	@mkdir -p $(RELEASE_DIR)
+	$(SIGNOFF) signoff/$*.toml --release --out $(RELEASE_DIR)/$* | tee $(RELEASE_DIR)/$*.log
+
+# ============================================================================
 # Report excerpts
 # ============================================================================
 
 # The verdict lines of each level's whole run are kept in runs/signoff,
 # since the reports themselves are not committed.
-.PHONY: excerpts
+.PHONY: excerpts release-excerpts
 
 excerpts: $(addprefix runs/signoff/,$(addsuffix .txt,$(WHOLE_RUNS))) runs/eco/rob_slice.txt runs/eco/rob.txt
 
@@ -315,6 +338,14 @@ runs/signoff/%.txt: build/signoff/%.log
 	@{ echo "# Check lines of the whole sign-off run of $*, copied by make excerpts"; \
 	   echo "# from the run's log build/signoff/$*.log on commit $$(git rev-parse --short HEAD)."; \
 	   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        fail' build/signoff/$*.log; } > $@
+
+release-excerpts: $(foreach run,$(WHOLE_RUNS),$(RELEASE_DIR)/$(run).log)
+	@mkdir -p runs/release
+	@for run in $(WHOLE_RUNS); do \
+	  { echo "# Check lines of the release run of $$run, copied by make release-excerpts"; \
+	    echo "# from the run's log $(RELEASE_DIR)/$$run.log on commit $$(git rev-parse --short HEAD)."; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF|figures)|^        (fail|error)' $(RELEASE_DIR)/$$run.log; } > runs/release/$$run.txt; \
+	done
 
 # The changed-instance report of each level's ECO, without the long
 # lists of fill cells and of moved ports beyond the first ten.
