@@ -41,6 +41,8 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 47 interface ECO of the top      ECO          13.2   0        9.0    -        0   -
 48 make signoff, both revisions sign-off     26.3   0        8.9    -        0   2,172
 49 release runs, SLVT swap     sign-off     -      -        -      -        -   -
+50 make signoff, clean checkout sign-off     26.3   0        8.9    -        0   2,172
+51 release runs of run 50      sign-off     26.3   0        8.9    -        0   2,172
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -53,8 +55,10 @@ failed mutants (50% of 30), gate simulation and record. Runs 40 and 41
 give sign-off's own figures (SS setup, worst hold, router markers and
 cell area of the top alone). In run 41 the slice passed every check but
 mutants. The file runs/signoff.csv holds the figures that sign-off
-recorded in run 43 (written by the command with --record), and
-runs/signoff the verdict lines of that run (written by make excerpts).
+recorded in run 50 (written by the command with --record), runs/signoff
+the verdict lines of that run (written by make excerpts), and
+runs/release those of the release runs of run 51 (written by make
+release-excerpts). Rows 50 and 51 give the base top's figures.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.

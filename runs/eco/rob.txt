@@ -1,5 +1,5 @@
-# Excerpt of the changed-instance report of the ECO of rob in run 49,
-# from build/eco/rob/changes.rpt (commit 1c3a7ec).
+# Excerpt of the changed-instance report of the ECO of rob, copied by make excerpts
+# from build/eco/rob/changes.rpt on commit 240d4d2.
 Changed instances of rob, ECO revision against the routed base
 
 instances of the base (no fill)    21676
