@@ -17,8 +17,11 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 
 ## Status
 
-**Release 1.0 (git tag `release-1.0`) is not signed off.** Both
-revisions (the base and the interface ECO) were rebuilt at both levels
+**Release 1.0 is not signed off.** Release 1.0 is the design of
+commit 240d4d2, built in run 50 and judged in run 51. The tag
+`release-1.0` stands on the commit that records it. The commits in
+between add only records, documents, the release target and the folder
+of the ECO proof. Both revisions (the base and the interface ECO) were rebuilt at both levels
 from a clean checkout by `make signoff` (run 50, commit 240d4d2),
 routed with no router marker, streamed to GDS and taken through the
 whole sign-off, and each configuration then went through
