@@ -161,8 +161,8 @@ folder `build/` may be a link to a cache folder.
 - The static drop on VDD passes with little margin (1.98% against 2%),
   and the bump map proposes pads 22.6 um apart, closer than the earlier
   43.2 um grid (run 46).
-- CI passed in a fresh clone with an empty HOME in 32 minutes, two jobs
-  at a time on a loaded machine (commit d76c35a; aim 30, limit 60).
+- CI passed in a fresh clone with an empty HOME in 31 minutes, three
+  jobs at a time on an idle machine (commit 2f500c3; aim 30, limit 60).
 - Weaknesses: the drain queue's flush kill, its retire rule and the
   pointers' last-group term are redundant at the ports; the testbench
   changes inputs after the rising edge only; the project's own proof of
