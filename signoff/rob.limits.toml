@@ -104,3 +104,8 @@ max = 6
 [[goal]]
 figure = "bench_fault_to_redirect_cycles"
 max = 5
+
+# power at the bench's workload, at least 8% under that of release 1.0 (211.9 mW)
+[[goal]]
+figure = "power_mw"
+max = 195.0

@@ -32,3 +32,8 @@ macro_mw.fakeregfile_128x64 = 6.0
 [[goal]]
 figure = "die_area_um2"
 max = 5375
+
+# power at the bench's workload, at least 8% under that of release 1.0 (24.8 mW)
+[[goal]]
+figure = "power_mw"
+max = 22.8
