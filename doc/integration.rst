@@ -195,13 +195,22 @@ through every chain of both revisions.
 The block has one supply, ``VDD``, and one ground, ``VSS``. The top's
 supply pins are its M9 straps, fed at the bumps of the floorplan
 document, section 3.5. Each slice has its supply pins on M6, joined to
-the top's mesh through M7. The slice's power at the testbench's
-workload is 24.8 mW, of which 19.9 mW is its two register files (the
-slice's whole sign-off run on commit eb8ab68, figure ``power_mw``). The
-top's power has not been measured on this build. The static IR-drop
-limit is shared as 1% in the slice and 2% in the top (floorplan
-document, section 3.5). The top's drop is still open, as the README's
-open items say.
+the top's mesh through M7. The power at the testbench's workload and
+the static drop at the typical corner (0.7 V) are given below, from
+run 50 (commit 240d4d2, release 1.0). Every figure that includes the
+register files rests on their typical-only model and is an estimate.
+
+===================== ============ =============== ===============
+level                 power (mW)   drop VDD        drop VSS
+===================== ============ =============== ===============
+``rob_slice``         24.8         0.93%           0.93%
+``rob`` (whole block) 211.9        1.98%           1.54%
+===================== ============ =============== ===============
+
+Of the slice's 24.8 mW, 7.9 mW is its two register files and 12.0 mW
+the 6 mW a macro that sign-off adds for each of them. The top's own
+cells take 13.4 mW. The static IR-drop limit of 3% a rail is shared as
+1% in the slice and 2% in the top (floorplan document, section 3.5).
 
 7 Pin plans
 ===========
