@@ -407,34 +407,39 @@ M7 use a cut pitch of 0.078 um and vias from M8 to M9 one of 0.114 um,
 because the default via arrays break the kit's via spacing. The static
 drop is shared as 1.0% in the slice and 2.0% in the top.
 
-The mesh is fed at bumps, 16 um pads on M9, each joined to every strap
-of its rail that it covers (three). Each of the nine positions of the L
-has five bump columns: one on its centre line and two at 25.578 and
-51.156 um (6 and 12 M9 pitches) to either side. The centre column
-carries a VDD bump 13 um from the centre on the side of the slice's VDD
-pins and a VSS bump 13 um on the other side. The inner side columns are
-the other way round, and the outer ones as the centre. A slice in an
-odd row (R0) has its VDD pins below its centre, and a slice in an even
-row (MX) above, so the rails swap from row to row. The positions are
-given below, with (cx, cy) the position's centre and s = -1 in odd rows
-and +1 in even rows.
+The mesh is fed from the core's grid above the block at feed points.
+A feed point is a 16 um by 16 um landing on M9, joined to every strap of
+its rail that it covers (three). The points stand for the connections
+that the parent grid makes to the block's M9 straps, not for package
+bumps, which are far coarser. Each of the nine positions of the L has
+five columns of feed points: one on its centre line and two at 25.578
+and 51.156 um (6 and 12 M9 pitches) to either side. The centre column
+carries a VDD point 13 um from the centre on the side of the slice's
+VDD pins and a VSS point 13 um on the other side. The inner side
+columns are the other way round, and the outer ones as the centre. A
+slice in an odd row (R0) has its VDD pins below its centre, and a slice
+in an even row (MX) above, so the rails swap from row to row. The
+positions are given below, with (cx, cy) the position's centre and
+s = -1 in odd rows and +1 in even rows.
 
-====== ===================================== =========== =======
-rail   x (um)                                y (um)      bumps
-====== ===================================== =========== =======
+====== ===================================== =========== ======
+rail   x (um)                                y (um)      points
+====== ===================================== =========== ======
 VDD    cx + 0.73, cx + 0.73 ± 51.156         cy + 13s    27
 VDD    cx + 0.73 ± 25.578                    cy - 13s    18
 VSS    cx - 0.73, cx - 0.73 ± 51.156         cy - 13s    27
 VSS    cx - 0.73 ± 25.578                    cy + 13s    18
-====== ===================================== =========== =======
+====== ===================================== =========== ======
 
-Sign-off takes each bump as points on its three straps every 2 um
-along the pad's middle 14 um, because a pad joins its straps along its
-length and a few points on the thin M9 overstate the drop. Each slice
-is loaded with the power of its own sign-off run, which includes its
-two register files at 6 mW each, so the top's drop is that of the whole
-block. The grid was designed from the solver's branch currents, as
-recorded in run 46.
+Sign-off takes each feed point as points on its three straps every 2 um
+along the landing's middle 14 um, because a landing joins its straps
+along its length and a few points on the thin M9 overstate the drop.
+Each slice is loaded with the power of its own sign-off run, which
+includes its two register files at 6 mW each, so the top's drop is that
+of the whole block. The grid was designed from the solver's branch
+currents, as recorded in run 46. What the parent grid must provide for
+the top's share of the drop to hold is given in the integration notes,
+section 6.
 
 3.6 Scan
 --------

@@ -193,7 +193,7 @@ through every chain of both revisions.
 =======
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The top's
-supply pins are its M9 straps, fed at the bumps of the floorplan
+supply pins are its M9 straps, fed at the feed points of the floorplan
 document, section 3.5. Each slice has its supply pins on M6, joined to
 the top's mesh through M7. The power at the testbench's workload and
 the static drop at the typical corner (0.7 V) are given below, from
@@ -211,6 +211,24 @@ Of the slice's 24.8 mW, 7.9 mW is its two register files and 12.0 mW
 the 6 mW a macro that sign-off adds for each of them. The top's own
 cells take 13.4 mW. The static IR-drop limit of 3% a rail is shared as
 1% in the slice and 2% in the top (floorplan document, section 3.5).
+
+The top's 2% holds only with the supply ideal at the feed points, so
+the parent grid must provide the following.
+
+* It lands on the block's M9 straps from the layer above (through V9)
+  at the 90 feed points of the floorplan document, section 3.5, 45 a
+  rail, each a 16 um landing that covers three straps of its rail.
+  Fewer points, or points moved off the positions' columns, void the
+  figure above.
+* It carries 303 mA a rail at the workload (211.9 mW at 0.7 V). Each
+  slice position draws 35.4 mA through its five points of a rail
+  (7.1 mA a point on average), and the top logic's position 19.1 mA
+  (3.8 mA a point). These shares follow from the loads, not from the
+  solver, which reports a largest branch current of 12.6 mA on VDD and
+  9.9 mA on VSS inside the block.
+* Its own drop to the feed points is outside the block's 3% and must
+  be budgeted at chip level, since the block's two levels use the whole
+  3%.
 
 7 Pin plans
 ===========

@@ -114,10 +114,10 @@ set notch_pin_clearance 0.15
 # and 198.624 um, 136.416 um apart). The M7 and M9 pitches divide that
 # distance, so both columns get the same straps: an M7 VSS and VDD pair
 # 0.408 um either side of each centre line, and an M9 pair 0.73 um
-# either side, under the bumps over the load. M8 is 2.0 um wide, the
+# either side, under the feed points over the load. M8 is 2.0 um wide, the
 # most that the kit allows, with the 1.0 um that it asks beside wide
 # metal. M9 is split into straps under 1 um wide, which may stand 0.5 um
-# apart, so that each 16 um bump covers three straps of its rail.
+# apart, so that each 16 um feed point covers three straps of its rail.
 set rail_pitch 0.54
 set m5_strap   {width 0.12  spacing 0.072 pitch 5.4   offset 1.0}
 set m6_strap   {width 0.288 spacing 0.096 pitch 5.4   offset 1.0}

@@ -159,8 +159,9 @@ folder `build/` may be a link to a cache folder.
   slice's unchanged placement and wires are shown by the ECO's
   changed-instance report.
 - The static drop on VDD passes with little margin (1.98% against 2%),
-  and the bump map proposes pads 22.6 um apart, closer than the earlier
-  43.2 um grid (run 46).
+  and the feed points of the core's grid stand 25.6 um apart, closer
+  than the earlier 43.2 um grid (run 46). Integration notes section 6
+  gives what the parent grid must provide.
 - CI passed in a fresh clone with an empty HOME in 31 minutes, three
   jobs at a time on an idle machine (commit 2f500c3; aim 30, limit 60).
 - Weaknesses: the drain queue's flush kill, its retire rule and the
