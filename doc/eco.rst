@@ -139,10 +139,15 @@ the port at SS, and hold the least of SS and FF.
 4 Instance budget
 =================
 
-Fill and decap cells are not counted, because they only fill the rows
-around the cells and are put back after any change. The budget of each
-level is 2% of its other instances in the routed base. The figures of
-run 48 are given below.
+The instances of a level are counted once, in one way, by the
+changed-instance report: every instance of the routed base except the
+fill and decap cells, which only fill the rows around the cells and are
+put back after any change. The count therefore holds the standard
+cells, the well taps, the tie cells and the hard instances (the eight
+slices at the top, the two register files in the slice). The budget of
+each level is 2% of that count, rounded down, and the goal
+``eco_changed_cells`` of each ECO configuration carries the same number.
+The figures of run 48 are given below.
 
 ================================= ================ ===================
 figure                            top              slice

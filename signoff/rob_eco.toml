@@ -62,9 +62,12 @@ reason = "the ECO moves the commit pins and resizes completion input cells; cell
 # Targets of the ECO
 # ============================================================================
 
-# At most 2% of the base's 19,925 instances other than fill may be
-# added, resized or moved.
+# At most 2% of the instances of the routed base may be added, resized
+# or moved. The instances are counted as the changed-instance report
+# counts them: every instance of the routed base but the fill and decap
+# cells, that is standard cells, well taps, tie cells and the eight
+# slices (21,676 in run 50, so 433).
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 398
+max    = 433

@@ -31,8 +31,11 @@ reason = "the next stepping changes nothing at the slice, so every port, cell, c
 # Targets of the ECO
 # ============================================================================
 
-# At most 2% of the base's 23,700 instances other than fill may be
-# added, resized or moved. A netlist start measures no moves, which the
+# At most 2% of the instances of the routed base may be added, resized
+# or moved. The instances are counted as the changed-instance report
+# counts them: every instance of the routed base but the fill and decap
+# cells, that is standard cells, well taps, tie cells and the two
+# register files (23,700 in run 50, so 474). A netlist start measures no moves, which the
 # changed-instance report counts (none).
 [[goal]]
 figure = "eco_changed_cells"

@@ -77,7 +77,7 @@ The slice's two revisions have the same layout and the same figures.
 | gate simulation | passes | 24 of 24 | 24 of 24 | 24 of 24 | | |
 | cells | planned 18,500 a slice, 4,800 top | 18,475 synthesized | 4,837 synthesized | the same | 152,600 | |
 | power at the workload | none | 24.8 mW | 211.9 mW | 212.1 mW | | |
-| instances changed by the ECO | <= 2% | 0 of 23,700 | not applicable | 5 of 21,676 (0.02%) | | |
+| instances changed by the ECO | <= 2% of the base's instances but fill | 0 of 23,700 (budget 474) | not applicable | 5 of 21,676 (0.02%, budget 433) | | |
 | routed netlist equal to the RTL | proved | proved | proved | proved | | |
 
 The verdicts of the whole runs (run 50) and the release runs (run 51)
