@@ -343,13 +343,15 @@ model in one place.
 6 Logic that the ports cannot show
 ==================================
 
-Some slice and pointer logic changes nothing at the ports of ``rob`` for
-any input that the specification allows. Each case below rests on a rule
-of the interface ("ROB-G96 reorder buffer: interface") or the
-specification ("ROB-G96 packed-group reorder buffer: specification") and
-on a timing window, and the runs named in the table drive that window
-at its edge. They pass with the mutants of this logic, so the reasons
-hold and the mutants stay as survivors.
+Some slice and pointer logic is argued to change nothing at the ports
+of ``rob`` for any input that the specification allows. Each argument
+below rests on a rule of the interface ("ROB-G96 reorder buffer:
+interface") or the specification ("ROB-G96 packed-group reorder buffer:
+specification") and on a timing window. The runs named in the table
+try each argument at its window's edge, and they pass with the mutants
+of this logic. These are arguments tried by simulation, not proofs: no
+formal proof of them was run (run 44), so the mutants stay listed as
+survivors.
 
 ========================================= ============================================================
 logic                                     reason

@@ -135,9 +135,11 @@ folder `build/` may be a link to a cache folder.
 
 - Mutants: 73.3% of 30 at the slice and 80.0% of 30 at the top with the
   testbench of run 44 (limit 85%); control logic passes at both levels
-  (85% and 70%). All eight slice survivors and five of the six top
-  survivors change nothing at the ports for any input that the
-  specification allows (doc/verification.rst section 6). The sixth sits
+  (85% and 70%). For all eight slice survivors and five of the six top
+  survivors, doc/verification.rst section 6 argues that they change
+  nothing at the ports for any input that the specification allows.
+  Each argument is tried at its window's edge by the flush and collide
+  runs, which pass with the mutants; no proof was run (run 44). The sixth sits
   in a per-index decoder of one slice at the top, which only the full
   product of slot, index and port would reach. The same holds for the
   ECO configurations, whose RTL and testbench are the base's. Three
