@@ -18,10 +18,11 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 ## Status
 
 **Release 1.0 is not signed off.** Release 1.0 is the design of
-commit 240d4d2, built in run 50 and judged in run 51. The tag
-`release-1.0` stands on the commit that records it. The commits in
-between add only records, documents, the release target and the folder
-of the ECO proof. Both revisions (the base and the interface ECO) were rebuilt at both levels
+commit 240d4d2, built in run 50 and judged in run 51. Its records and
+README are those of commit c3a9c3f, which rebuilds it with `make
+signoff`. The commits in between add only records, documents, the
+release target and the folder of the ECO proof. Releases are named by
+commit, since tags do not travel with the repository. Both revisions (the base and the interface ECO) were rebuilt at both levels
 from a clean checkout by `make signoff` (run 50, commit 240d4d2),
 routed with no router marker, streamed to GDS and taken through the
 whole sign-off, and each configuration then went through
