@@ -328,8 +328,11 @@ $(addprefix release-,$(WHOLE_RUNS)): release-%:
 # ============================================================================
 
 # The verdict lines of each level's whole run are kept in runs/signoff,
-# since the reports themselves are not committed.
+# since the reports themselves are not committed. Paths are written from
+# the project's root, whatever folder build/ points to.
 .PHONY: excerpts release-excerpts
+
+relative_paths = sed -e 's|$(realpath build)/|build/|g' -e 's|$(CURDIR)/||g'
 
 excerpts: $(addprefix runs/signoff/,$(addsuffix .txt,$(WHOLE_RUNS))) runs/eco/rob_slice.txt runs/eco/rob.txt
 
@@ -337,14 +340,14 @@ runs/signoff/%.txt: build/signoff/%.log
 	@mkdir -p $(@D)
 	@{ echo "# Check lines of the whole sign-off run of $*, copied by make excerpts"; \
 	   echo "# from the run's log build/signoff/$*.log on commit $$(git rev-parse --short HEAD)."; \
-	   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        fail' build/signoff/$*.log; } > $@
+	   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        fail' build/signoff/$*.log | $(relative_paths); } > $@
 
 release-excerpts: $(foreach run,$(WHOLE_RUNS),$(RELEASE_DIR)/$(run).log)
 	@mkdir -p runs/release
 	@for run in $(WHOLE_RUNS); do \
 	  { echo "# Check lines of the release run of $$run, copied by make release-excerpts"; \
 	    echo "# from the run's log $(RELEASE_DIR)/$$run.log on commit $$(git rev-parse --short HEAD)."; \
-	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF|figures)|^        (fail|error)' $(RELEASE_DIR)/$$run.log; } > runs/release/$$run.txt; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF|figures)|^        (fail|error)' $(RELEASE_DIR)/$$run.log | $(relative_paths); } > runs/release/$$run.txt; \
 	done
 
 # The changed-instance report of each level's ECO, without the long
