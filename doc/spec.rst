@@ -362,11 +362,19 @@ steps, entries 0 and 1 take entries 1 and 2, and entry 2 takes the group
 at the new base plus 2: its status from the status flops, its word from
 the payload macro, and its record from the fault macro.
 
-The payload and fault macros are read at ``(head + 2) mod GROUPS``,
-from the top's head before the slice register, in each cycle in which
-``head`` differs from ``h``, so that the word of the group that enters
-at the next edge is on the macro outputs. Forwarding keeps every entry current. The sources
-are taken in the priority order below.
+The payload macro is read at ``(head + 2) mod GROUPS``, from the top's
+head before the slice register, in each cycle in which ``head`` differs
+from ``h``, so that the word of the group that enters at the next edge
+is on the macro outputs. The fault macro is read at the same address
+and in the same cycles, but only when the group at ``(h + 3) mod
+GROUPS`` has kind 10 in that cycle, or when ``head`` differs from
+``h + 1``. Because the head steps by one group, ``(h + 3) mod GROUPS``
+is the read address. A record is written to the macro at edge c+4 at
+the earliest, while its group has kind 10 from edge c+2 on (section
+5.4), so a group without kind 10 in the read cycle has no record in the
+macro yet. Its record reaches the entry later from the landing register
+or the drain queue (steps 2 and 3 below). Forwarding keeps every entry
+current. The sources are taken in the priority order below.
 
 1. An allocation written at this edge to the entry's group.
 2. A completion or record that hits the entry's group at this edge.
@@ -375,6 +383,12 @@ are taken in the priority order below.
 4. The entry's own content, or, for the entering entry, the status
    flops and the macro outputs. The macro wrapper returns new data for
    a read and a write of one word at one edge.
+
+The fault address of an entry is loaded only when a record hits the
+entry's group, or when the entry takes a group of kind 10 as the window
+steps. In any other entry the address is left as it was, and it is
+never read, because the top takes the split slot's address under kind
+10 alone (section 6.2).
 
 Each entry's summary (valid, ready, stop) is registered at the slice
 boundary. These nine bits are the slice's part of the next-head loop.
@@ -543,7 +557,8 @@ mask is each slice's live bit for the slots below the split slot (all
 slots for a whole commit). The checkpoint is bits 5 to 0 of slice 6's
 header share, and the PC base is assembled from slices 0 to 5. For a
 split, the redirect PC is the PC base plus the split slot's PC offset,
-and the cause and address are the split slot's. All are registered in
+and the cause is the split slot's. The fault address registers take the
+split slot's address when its kind is 10, and zero otherwise. All are registered in
 the output registers at edge D+3.
 
 6.3 Flush
@@ -658,6 +673,8 @@ payload   at allocation, edge a+2                       at ``head + 2``
                                                         when the head steps
 fault     by the drain queue, one record a cycle        at ``head + 2``
                                                         when the head steps
+                                                        and that group has
+                                                        kind 10
 ========= ============================================= ==================
 
 10 Sizing
@@ -710,3 +727,27 @@ The slice core gives 62.1% utilization of the synthesized cells and
 macros (62% asked, snapped to whole sites and rows). From this freeze on
 the slice outline is a fixed setting of the slice's floorplan and no
 longer follows the synthesized area.
+
+11.1 Reopened for power
+-----------------------
+
+The freeze was reopened once after release 1.0, for the power goals of
+release 1.1 (22.8 mW a slice and 195.0 mW at the top at the bench's
+workload). The power report of release 1.0 gave the reasons, and the
+changes are limited to the slice, where two loads were made without an
+output that uses them.
+
+* The fault macro was read at every head step, although a record can
+  only be in the macro for a group of kind 10. The read now also needs
+  kind 10 of the entering group, or a head move other than one step
+  (section 5.3). This took 2.5 mW a slice at the workload, which has no
+  fault.
+* The three window entries loaded their 56-bit fault address at every
+  step. The address is now loaded only for a group of kind 10 or from a
+  landing record (section 5.3).
+
+Behaviour at the ports is unchanged, and the testbench and reference
+model of release 1.0, which stay as they were, judge that. The cases
+that the change was worked through are in the design review table
+(doc/design_review.rst). Cell counts of this RTL are in run 52.
+

@@ -110,8 +110,14 @@ module rob_slice
   logic             head_step;
   logic             window_step;
   logic [IDX_W-1:0] oldest_group;
+  logic [IDX_W-1:0] h_next;
+  logic [IDX_W-1:0] ahead_group;
 
   assign head_step = (head != h);
+  assign h_next    = (h == IDX_W'(GROUPS - 1)) ? '0 : h + 1'b1;
+
+  // (h + 3) mod GROUPS, the read address when the head steps by one
+  assign ahead_group = (h >= IDX_W'(GROUPS - 3)) ? h - IDX_W'(GROUPS - 3) : h + IDX_W'(3);
 
   // (head + 2) mod GROUPS, for the group that enters the window next
   assign read_address = (head >= IDX_W'(GROUPS - 2)) ? head - IDX_W'(GROUPS - 2) : head + IDX_W'(2);
@@ -143,6 +149,7 @@ module rob_slice
   logic                   status_done;
   logic [1:0]             status_kind;
   logic [CMP_CAUSE_W-1:0] status_ecause;
+  logic                   ahead_record;
 
   assign alloc_write = alloc_valid & slice_rst_n;
 
@@ -170,6 +177,8 @@ module rob_slice
     .read_done   (status_done),
     .read_kind   (status_kind),
     .read_ecause (status_ecause),
+    .ahead_group (ahead_group),
+    .ahead_record (ahead_record),
     .record_take (record_take)
   );
 
@@ -183,6 +192,7 @@ module rob_slice
   logic [IDX_W-1:0]    fault_address;
   logic [RECORD_W-1:0] fault_data;
   logic [RECORD_W-1:0] fault_read;
+  logic                fault_read_enable;
 
   rob_fault_drain u_drain (
     .clk           (clk),
@@ -210,12 +220,17 @@ module rob_slice
   );
 
   // The macros are read only when the window will step at the next edge,
-  // since their words are not used otherwise.
+  // since their words are not used otherwise. The fault macro holds a
+  // record of the entering group only if that group already had kind 10
+  // in the cycle before the read, so other reads are left out to save
+  // power. A head move other than one step reads as before.
+  assign fault_read_enable = head_step & ((head != h_next) | ahead_record);
+
   rob_sram_128x64 u_fault_sram (
     .clk           (clk),
     .rst_n         (slice_rst_n),
     .scan_en       (scan_en),
-    .read_enable   (head_step),
+    .read_enable   (fault_read_enable),
     .read_address  (read_address),
     .read_data     (fault_read),
     .write_enable  (fault_write),

@@ -35,6 +35,9 @@ module rob_slot_status
   output logic [1:0]                            read_kind,
   output logic [CMP_CAUSE_W-1:0]                read_ecause,
 
+  input  logic [IDX_W-1:0]                      ahead_group,
+  output logic                                  ahead_record,
+
   output logic [LSF_PORTS-1:0]                  record_take
 );
 
@@ -214,6 +217,19 @@ module rob_slot_status
         read_done   = done_q[g];
         read_kind   = kind_q[g];
         read_ecause = ecause_q[g];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group after the entering one
+  // ==========================================================================
+
+  always_comb begin
+    ahead_record = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (ahead_group == IDX_W'(g)) begin
+        ahead_record = (kind_q[g] == KIND_LSF);
       end
     end
   end

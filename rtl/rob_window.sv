@@ -109,7 +109,8 @@ module rob_window
     entry_t            next;
     logic              next_stop;
     logic              payload_load;
-    logic              fault_load;
+    logic              code_load;
+    logic              address_load;
 
     // base content after the step
     if (k < WINDOW_ENTRIES - 1) begin : gen_inner
@@ -215,7 +216,11 @@ module rob_window
       next_stop = next_stop & next.valid;
 
       payload_load = window_step | alloc_hit;
-      fault_load   = window_step | take | record_hit | drop_hit;
+      code_load    = window_step | take | record_hit | drop_hit;
+
+      // The address is read only under kind 10, and a group that turns
+      // to kind 10 in the window gets its address from the landing record.
+      address_load = record_hit | (window_step & (base.kind == KIND_LSF));
     end
 
     // status and summary
@@ -272,20 +277,32 @@ module rob_window
     end
 
     // fault fields
-    logic               fault_clk;
+    logic               code_clk;
+    logic               address_clk;
     logic [CODE_W-1:0]  code_r;
     logic [ADDR_W-1:0]  address_r;
 
-    rob_clock_gate u_fault_gate (
+    rob_clock_gate u_code_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (fault_load),
+      .enable    (code_load),
       .scan_en   (scan_en),
-      .gated_clk (fault_clk)
+      .gated_clk (code_clk)
     );
 
-    always_ff @(posedge fault_clk) begin
-      code_r    <= next.code;
+    always_ff @(posedge code_clk) begin
+      code_r <= next.code;
+    end
+
+    rob_clock_gate u_address_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (address_load),
+      .scan_en   (scan_en),
+      .gated_clk (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       address_r <= next.address;
     end
 
