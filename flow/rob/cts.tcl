@@ -146,6 +146,122 @@ set port_net [[$block findBTerm clk] getNet]
 set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
 # ============================================================================
+# Register tree balance
+# ============================================================================
+
+# The builder balances the tree by its own wire model, but the estimate
+# that the timer uses leads some wires round the slices, so whole
+# branches can arrive tens of ps late. The tree is split into the largest
+# subtrees whose registers lie within the tolerance of each other, and
+# the early ones get delay cells ahead of them until their mean reaches
+# that of the latest.
+proc tree_children {net} {
+  set children {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend sinks [string map {\\ {}} [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
+      continue
+    }
+    lappend children $iterm
+  }
+  return [list $children $sinks]
+}
+
+proc tree_output {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return [$other getNet]
+    }
+  }
+  return NULL
+}
+
+# Registers under an input pin of a tree cell, by recursion.
+proc subtree_sinks {iterm} {
+  set net [tree_output $iterm]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lassign [tree_children $net] children sinks
+  foreach child $children {
+    lappend sinks {*}[subtree_sinks $child]
+  }
+  return $sinks
+}
+
+proc balanced_subtrees {iterm arrival} {
+  global clock_balance_tolerance
+  set sinks [subtree_sinks $iterm]
+  if {[llength $sinks] == 0} {
+    return {}
+  }
+  set times [lmap pin $sinks {dict get $arrival $pin}]
+  if {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] <= $clock_balance_tolerance} {
+    return [list [list $iterm $sinks]]
+  }
+  lassign [tree_children [tree_output $iterm]] children
+  set parts {}
+  foreach child $children {
+    lappend parts {*}[balanced_subtrees $child $arrival]
+  }
+  return $parts
+}
+
+proc balance_registers {round} {
+  global clock_name tree_roots clock_fine_step
+  # The database escapes brackets in names and the timer does not.
+  set arrival [dict create]
+  set timer_name [dict create]
+  foreach pin [clock_sinks $clock_name] {
+    set name [get_full_name $pin]
+    if {![string match u_slice_* $name]} {
+      set key [string map {\\ {}} $name]
+      dict set arrival $key [clock_mean $clock_name [list $name] ss]
+      dict set timer_name $key $name
+    }
+  }
+  set parts {}
+  foreach root $tree_roots {
+    lappend parts {*}[balanced_subtrees $root $arrival]
+  }
+  set means {}
+  foreach part $parts {
+    lassign $part iterm sinks
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [dict get $arrival $pin]}]
+    }
+    lappend means [expr {$total / [llength $sinks]}]
+  }
+  set late [tcl::mathfunc::max {*}$means]
+  set index 0
+  foreach part $parts mean $means {
+    lassign $part iterm sinks
+    set wanted [expr {$late - $mean}]
+    if {$wanted > $clock_fine_step / 2} {
+      puts [format "cts: subtree of %d registers at %.1f ps, %.1f ps early" [llength $sinks] $mean $wanted]
+      set pins [lmap pin $sinks {dict get $timer_name $pin}]
+      clock_delay_by clk_top_balance_${round}_$index $wanted [list $iterm] \
+        [list clock_mean $clock_name $pins ss]
+      incr index
+    }
+  }
+  puts "cts: [llength $parts] balanced subtrees, $index delayed in round $round"
+  detailed_placement
+  estimate_parasitics -placement
+}
+balance_registers 0
+
+# ============================================================================
 # Slice branch
 # ============================================================================
 
@@ -435,6 +551,25 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
+# Repair sizes every cell it may touch, and sizing the tree's buffers
+# down for area spreads the registers' arrival far past the builder's
+# skew. The tree keeps the cells that the builder chose.
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+}
+set tree_cells [lsort -unique $tree_cells]
+set_dont_touch $tree_cells
+puts "cts: [llength $tree_cells] clock tree cells kept from repair"
+
 # The hold delay cells are freed for hold repair alone, so that setup
 # repair never picks them.
 repair_design
@@ -446,6 +581,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+unset_dont_touch $tree_cells
+balance_registers 1
 unset_dont_touch $branch_cells
 balance_leaves 1
 trim_clock 1

@@ -161,6 +161,7 @@ set clock_fine_cell          BUFx6f_ASAP7_75t_L
 set clock_fine_step          16.0
 set clock_trim_tolerance     3.0
 set clock_max_skew           30
+set clock_balance_tolerance  15.0
 set clock_slice_aim          376
 set clock_top_lead           0.0
 set clock_flat_limit         640.0
