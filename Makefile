@@ -334,7 +334,8 @@ $(addprefix release-,$(WHOLE_RUNS)): release-%:
 
 relative_paths = sed -e 's|$(realpath build)/|build/|g' -e 's|$(CURDIR)/||g'
 
-excerpts: $(addprefix runs/signoff/,$(addsuffix .txt,$(WHOLE_RUNS))) runs/eco/rob_slice.txt runs/eco/rob.txt
+excerpts: $(addprefix runs/signoff/,$(addsuffix .txt,$(WHOLE_RUNS))) runs/eco/rob_slice.txt runs/eco/rob.txt \
+    runs/power/rob_slice.txt runs/power/rob.txt
 
 runs/signoff/%.txt: build/signoff/%.log
 	@mkdir -p $(@D)
@@ -349,6 +350,18 @@ release-excerpts: $(foreach run,$(WHOLE_RUNS),$(RELEASE_DIR)/$(run).log)
 	    echo "# from the run's log $(RELEASE_DIR)/$$run.log on commit $$(git rev-parse --short HEAD)."; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF|figures)|^        (fail|error)' $(RELEASE_DIR)/$$run.log | $(relative_paths); } > runs/release/$$run.txt; \
 	done
+
+# Power of each base level by kind and by unit, from its whole run. The
+# slice counts 6 mW for each register file, as the specification does.
+runs/power/rob_slice.txt: build/signoff/rob_slice/report.json scripts/power_profile.py
+	@mkdir -p $(@D)
+	python3 scripts/power_profile.py build/signoff/rob_slice build/signoff/rob_slice/layout/final.v \
+	  --macro-mw fakeregfile_128x64=6.0 -o $@
+
+runs/power/rob.txt: build/signoff/rob/report.json build/signoff/rob_slice/report.json scripts/power_profile.py
+	@mkdir -p $(@D)
+	python3 scripts/power_profile.py build/signoff/rob build/signoff/rob/layout/final.v \
+	  --block-run rob_slice=build/signoff/rob_slice -o $@
 
 # The changed-instance report of each level's ECO, without the long
 # lists of fill cells and of moved ports beyond the first ten.
