@@ -12,7 +12,15 @@ gives the fix now in the specification and the test or run that covers
 it. Rows R1 to R10 come from the review of the architecture, rows S1
 to S5 from a second review of the plan, and rows E1 to E9 from the
 review of the interface ECO's plan, which was given only the
-requirements and that plan.
+requirements and that plan. Rows P1 to P9 come from the review of the
+power change of the slice (specification section 11.1), which had no
+part in it and was given the requirements, the specification and the
+change. That review ran the testbench on the old and the new RTL, a
+comparison of both tops at every port and fault register over about
+seven million cycles at 48, 96 and 120 groups with faults, resets and
+a full drain queue (no mismatch), and six mutants of the change. The
+timing of the new read enable and the power figure were left to the
+sign-off runs.
 
 ==== ======== ========================================== ============================================ ==========================================
 id   severity failing case                               fix or reason for none                       covered by
@@ -112,6 +120,38 @@ E8   low      A buffer level with the upper pins would   Noted in the plan. The 
               have its wire cross another.               wires on another layer.
 E9   low      The figures name no run and the review     Every figure names the base run, and this    this table
               was claimed before it was done.            table records the review.
+P1   none     Resets: the slice leaves reset two edges   No fault. The kind flops are cleared while   bench runs ``reset_core``, ``reset_reg``
+              before the top, with records in flight.    reset holds their clock gates open, so the   and ``reset_both``; comparison runs with
+                                                         read enable is never unknown, and the head   203 resets, 46 with records in flight
+                                                         and ``h`` leave reset equal.
+P2   none     A record's path against the entering       No fault. A group of kind 10 in the read     comparison runs, the kind edge at 1 to
+              edge, with the kind set at, before and     cycle is read. A group that turns to kind    12 cycles before the entering edge and the
+              after the read cycle and the macro write   10 one cycle later gets its record from the  write at 0 to 12 cycles before it, and a
+              at the entering edge, and a flush in       landing register, and one that turns at the  skipped read with a landing record 46 to
+              every cycle of the path.                   entering edge from the take and the landing  5,378 times a run
+                                                         that follows.
+P3   none     Findings R2, S2 and S3 with the change:    No fault. The forwarding paths are those of  bench run ``stops``; comparison runs with
+              records at window offsets 0, 1 and 2, on   release 1.0, and the read is made whenever   the drain queue full for 6,000 to 35,000
+              the entering entry, and from a full queue. the macro can hold the record.               cycles
+P4   none     A record in the drain queue at entry, a    No fault. A queued record is read from the   bench runs ``overflow``, ``flush`` and
+              dropped record of the entering group, and  queue. A drop gives kind 11, whose address   ``reuse``; comparison runs
+              a reused index with a stale kind 10.       is never read. A stale kind only adds a
+                                                         read.
+P5   low      The head moves other than by one group.    The term that reads the macro then is a      listed with the mutant figures when a
+                                                         safeguard that no allowed input reaches, so  mutant lands in it (verification
+                                                         a mutant that removes it, or one that loads  section 6)
+                                                         the address at every step, survives. The
+                                                         specification says so (section 5.3).
+P6   none     Any port that could show an unloaded       No fault. The address reaches only the       comparison of the fault registers and the
+              address or a skipped read.                 fault address registers, under kind 10.      read data at every cycle
+P7   low      The specification's record of the change   The record cites this table by title and     this table
+              named this table by file and had no rows   section, and the figure names run 52.
+              for it, and a figure named no run.
+P8   low      The freeze rule still said that later RTL  The rule names the reopening, and the ECO    run 54 (the ECO on the new base)
+              changes come only as an ECO.               is run and proved again on the new base.
+P9   low      "No record in the macro" is wrong after    Reworded to "no record of its own", and the  specification sections 5.3 and 6.2
+              reuse, and a rule of the interface was     rule stands in the interface alone.
+              repeated in the specification.
 ==== ======== ========================================== ============================================ ==========================================
 
 2 Points checked and found sound

@@ -372,8 +372,11 @@ GROUPS`` has kind 10 in that cycle, or when ``head`` differs from
 is the read address. A record is written to the macro at edge c+4 at
 the earliest, while its group has kind 10 from edge c+2 on (section
 5.4), so a group without kind 10 in the read cycle has no record in the
-macro yet. Its record reaches the entry later from the landing register
-or the drain queue (steps 2 and 3 below). Forwarding keeps every entry
+macro of its own (the word may still hold a previous occupant's record,
+which is never read). Its record reaches the entry later from the
+landing register or the drain queue (steps 2 and 3 below). The head
+moves by exactly one group while the slice is out of reset, so the term
+for any other move is a safeguard that no allowed input reaches. Forwarding keeps every entry
 current. The sources are taken in the priority order below.
 
 1. An allocation written at this edge to the entry's group.
@@ -387,8 +390,9 @@ current. The sources are taken in the priority order below.
 The fault address of an entry is loaded only when a record hits the
 entry's group, or when the entry takes a group of kind 10 as the window
 steps. In any other entry the address is left as it was, and it is
-never read, because the top takes the split slot's address under kind
-10 alone (section 6.2).
+never read, because the fault address registers take the split slot's
+address under kind 10 alone ("ROB-G96 reorder buffer: interface",
+section 6.2).
 
 Each entry's summary (valid, ready, stop) is registered at the slice
 boundary. These nine bits are the slice's part of the next-head loop.
@@ -557,8 +561,7 @@ mask is each slice's live bit for the slots below the split slot (all
 slots for a whole commit). The checkpoint is bits 5 to 0 of slice 6's
 header share, and the PC base is assembled from slices 0 to 5. For a
 split, the redirect PC is the PC base plus the split slot's PC offset,
-and the cause is the split slot's. The fault address registers take the
-split slot's address when its kind is 10, and zero otherwise. All are registered in
+and the cause and address are the split slot's. All are registered in
 the output registers at edge D+3.
 
 6.3 Flush
@@ -709,7 +712,8 @@ assertions of the retire unit, the pointers and the register port now
 wait for a reset of full length, because from a random start state
 they fired before the reset had acted. Synthesis gives the same netlist
 with and without that change. Later changes to ``rtl/`` are made only
-as an ECO, with the patch kept apart from this RTL.
+as an ECO, with the patch kept apart from this RTL, except where the
+freeze is reopened (section 11.1).
 
 The sizes of each level at freeze are given below. Cell counts and
 standard-cell areas come from the synthesis of the frozen RTL at SS.
@@ -740,14 +744,17 @@ output that uses them.
 * The fault macro was read at every head step, although a record can
   only be in the macro for a group of kind 10. The read now also needs
   kind 10 of the entering group, or a head move other than one step
-  (section 5.3). This took 2.5 mW a slice at the workload, which has no
-  fault.
+  (section 5.3). These reads took 2.5 mW a slice at the workload, which
+  has no fault (run 52).
 * The three window entries loaded their 56-bit fault address at every
   step. The address is now loaded only for a group of kind 10 or from a
   landing record (section 5.3).
 
 Behaviour at the ports is unchanged, and the testbench and reference
-model of release 1.0, which stay as they were, judge that. The cases
-that the change was worked through are in the design review table
-(doc/design_review.rst). Cell counts of this RTL are in run 52.
+model of release 1.0, which stay as they were, judge that. The change
+was worked through concrete cases by a review that had no part in it
+("ROB-G96 reorder buffer: design review", section 1, rows P1 to P9).
+The interface ECO is run again on the new base, and its proofs and
+frozen tables refer to that base. Cell counts of this RTL are in run
+52.
 
