@@ -127,11 +127,13 @@ puts [format "eco: %d commit pins in the north strip's mouth, %d places, %.0f%% 
 # ============================================================================
 
 # The input cells were sized for hold at 40%. Where a completion path now
-# misses setup, its input cell takes the slowest hold cell that meets
-# setup with the margin and keeps hold at FF. Only the cell's size
-# changes, and every candidate is narrower than the base's cell, so the
-# cell keeps its place.
-set input_candidates {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+# misses setup, its input cell takes the slowest cell that meets setup
+# with the margin and keeps hold at FF: a hold cell first, then a plain
+# buffer, since the 50% budget also delays the data for hold. Only the
+# cell's size changes, and every candidate is no wider than the base's
+# cell, so the cell keeps its place.
+set input_candidates {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL
+                      BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set eco_setup_margin 10.0
 set eco_hold_margin  3.0
 
@@ -143,14 +145,34 @@ proc port_slack {port kind scene} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc input_cell {port} {
+# The buffers between a port and its first logic cell: the port buffer,
+# and any hold buffer that repair put ahead of it.
+proc input_chain {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getInst]
+  set chain {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
     }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
   }
-  error "eco: no input cell on $port"
+  if {[llength $chain] == 0} {
+    error "eco: no input cell on $port"
+  }
+  return $chain
+}
+
+proc port_meets {port} {
+  global eco_setup_margin eco_hold_margin
+  set setup [port_slack $port max ss]
+  set hold [tcl::mathfunc::min [port_slack $port min ss] [port_slack $port min ff]]
+  return [list [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin}] $setup $hold]
 }
 
 set late_ports {}
@@ -160,31 +182,45 @@ foreach bterm [$block getBTerms] {
     lappend late_ports $name
   }
 }
+
+# Each cell of the chain, from the port on, takes the slowest candidate
+# that lets the port meet, or else the quickest that fits, and the next
+# cell is tried.
 set resized {}
 foreach port [lsort -dictionary $late_ports] {
-  set inst [input_cell $port]
-  set old [[$inst getMaster] getName]
-  unset_dont_touch [get_cells [$inst getName]]
-  set chosen ""
-  foreach master $input_candidates {
-    if {[[[ord::get_db] findMaster $master] getWidth] > [[$inst getMaster] getWidth]} {
+  set met 0
+  foreach inst [input_chain $port] {
+    set old [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    unset_dont_touch [get_cells [$inst getName]]
+    set chosen ""
+    foreach master $input_candidates {
+      if {[[[ord::get_db] findMaster $master] getWidth] > $width} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      set chosen $master
+      lassign [port_meets $port] met setup hold
+      if {$met} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell [get_cells [$inst getName]] $old
+      set_dont_touch [get_cells [$inst getName]]
       continue
     }
-    replace_cell [get_cells [$inst getName]] $master
-    set setup [port_slack $port max ss]
-    set hold [tcl::mathfunc::min [port_slack $port min ss] [port_slack $port min ff]]
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
-      set chosen $master
+    set_dont_touch [get_cells [$inst getName]]
+    lappend resized [$inst getName]
+    puts [format "eco: %s input cell %s %s -> %s, setup %.1f ps, hold %.1f ps" \
+      $port [$inst getName] $old $chosen $setup $hold]
+    if {$met} {
       break
     }
   }
-  if {$chosen eq ""} {
-    error "eco: no input cell for $port meets setup and hold"
+  if {!$met} {
+    error "eco: no input cells for $port meet setup and hold"
   }
-  set_dont_touch [get_cells [$inst getName]]
-  lappend resized [$inst getName]
-  puts [format "eco: %s input cell %s %s -> %s, setup %.1f ps, hold %.1f ps" \
-    $port [$inst getName] $old $chosen $setup $hold]
 }
 
 # ============================================================================
