@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_lib [file join [file dirname [info script]] .. lib]
-foreach script {kit.tcl stage.tcl scan.tcl clock.tcl} {
+foreach script {kit.tcl stage.tcl scan.tcl clock.tcl vt.tcl} {
   source [file join $flow_lib $script]
 }
 

@@ -10,6 +10,15 @@ open_stage route {ss ff}
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# SLVT share
+# ============================================================================
+
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $flow_dir route.spef]
+}
+slvt_swap_back $slvt_aim $slvt_batch [expr {$setup_margin + 5.0}]
+
+# ============================================================================
 # Checks
 # ============================================================================
 

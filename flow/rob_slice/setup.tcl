@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_lib [file join [file dirname [info script]] .. lib]
-foreach script {kit.tcl stage.tcl scan.tcl clock.tcl} {
+foreach script {kit.tcl stage.tcl scan.tcl clock.tcl vt.tcl} {
   source [file join $flow_lib $script]
 }
 
@@ -92,6 +92,11 @@ set clock_aim         225
 
 set hold_margin  10
 set setup_margin 10
+
+# SLVT share that the routed slice is brought under, against the
+# specification's 28%, and the swaps tried at a time.
+set slvt_aim   25.0
+set slvt_batch 100
 
 # ============================================================================
 # Routing
