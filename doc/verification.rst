@@ -399,6 +399,15 @@ one slice alone                           (specification section 6.1), so a stal
 enable of the retire output registers     The top reads them only in the cycle after a retire, when
 and reset of the live output              both are loaded from the same window entry (specification
                                           section 6.2).
+kind test of the fault macro's read       The read is needed only for a group of kind 10 (specification
+enable, and its term for a head move      section 5.3). A mutant that reads for every group, or that
+other than one step                       drops the term for other head moves, only adds or keeps reads
+                                          whose words are never used, or covers a move that the head
+                                          never makes out of reset. Such mutants change power alone. The
+                                          review of the power change compared the old and new tops at
+                                          every port over about seven million cycles (design review,
+                                          rows P2 and P5), and the stops, overflow and flush runs pass
+                                          with the mutants.
 last-group term of the retire permission  When the last group retires and none is accepted in that
                                           cycle, the window entry that the next decision reads belongs
                                           to an index not allocated, since a group accepted later
