@@ -116,25 +116,33 @@ worst completion register                           110.6   15.4    15.4
 =================================================== ======= ======= =======
 
 The ECO closes these paths by resizing the input cells of the ports
-that miss setup, and nothing else. Each takes the slowest of the kit's
-hold cells (SLVT, four to one stages) that meets setup with 10 ps of
-margin and keeps 3 ps of hold at SS and at FF, where the minimum input
-delay stays 0. Every candidate is as wide as the base's cell or
-narrower, so the cell keeps its place and a gap is closed by fill. The
-cells chosen in run 48 are given below.
+that miss setup, and nothing else. A port's input cells are the buffer
+chain from its pin to the first logic cell: the port buffer, and any
+hold buffer that repair put ahead of it. Each cell of the chain, from
+the pin on, takes the slowest candidate that lets the port meet setup
+with 10 ps of margin and keep 3 ps of hold at SS and at FF, where the
+minimum input delay stays 0. The candidates are the kit's hold cells
+(SLVT, four to one stages) and then SLVT buffers, because the 50%
+budget also delays the data for hold. Where no candidate is enough, the
+cell keeps the quickest and the next cell of the chain is tried. Every
+candidate is as wide as the cell or narrower, so the cell keeps its
+place and a gap is closed by fill. The cells chosen on the base of
+release 1.1 (runs 54 and 55) are given below.
 
-=============== ============== ====================== ========= =========
-port            cell           size after             setup     hold
-=============== ============== ====================== ========= =========
-``cmp_data[172]`` input13753   ``HB2xp67_ASAP7_75t_SL`` 11.8 ps   35.1 ps
-``cmp_data[190]`` input13766   ``HB3xp67_ASAP7_75t_SL`` 22.3 ps   25.3 ps
-``cmp_data[208]`` input13780   ``HB2xp67_ASAP7_75t_SL`` 16.6 ps   20.3 ps
-``cmp_valid[10]`` input13865   ``HB3xp67_ASAP7_75t_SL`` 20.1 ps   25.8 ps
-``cmp_valid[11]`` input13866   ``HB1xp67_ASAP7_75t_SL`` 13.5 ps   20.0 ps
-=============== ============== ====================== ========= =========
+================= ========== ======================== ======= =======
+port              cell       size after               setup   hold
+================= ========== ======================== ======= =======
+``cmp_data[172]`` input13144 ``HB4xp67_ASAP7_75t_SL`` 45.4 ps 22.6 ps
+``cmp_data[190]`` input13156 ``HB4xp67_ASAP7_75t_SL`` 14.5 ps 28.1 ps
+``cmp_data[208]`` input13169 ``HB4xp67_ASAP7_75t_SL`` 29.9 ps 18.3 ps
+``cmp_valid[9]``  input13269 ``HB4xp67_ASAP7_75t_SL`` 18.4 ps 29.5 ps
+``cmp_valid[10]`` input13259 ``HB4xp67_ASAP7_75t_SL`` 12.2 ps 32.8 ps
+``cmp_valid[11]`` input13260 ``HB4xp67_ASAP7_75t_SL`` 18.1 ps 24.1 ps
+================= ========== ======================== ======= =======
 
 Each base cell was ``HB4xp67_ASAP7_75t_R``. Setup is the worst path from
-the port at SS, and hold the least of SS and FF.
+the port at SS, and hold the least of SS and FF. In release 1.0 (run
+48) the ECO changed five cells of the same ports but ``cmp_valid[9]``.
 
 4 Instance budget
 =================
@@ -147,23 +155,24 @@ cells, the well taps, the tie cells and the hard instances (the eight
 slices at the top, the two register files in the slice). The budget of
 each level is 2% of that count, rounded down, and the goal
 ``eco_changed_cells`` of each ECO configuration carries the same number.
-The figures of run 48 are given below.
+The figures of release 1.1 (runs 54 and 55) and of release 1.0 (run
+48) are given below.
 
-================================= ================ ===================
-figure                            top              slice
-================================= ================ ===================
-instances of the base (no fill)   21,676           23,700
-2% of them                        433              474
-cells added                       0                0
-cells resized                     5                0
-cells moved                       0                0
-cells removed                     0                0
-fill cells added                  6                0
-ports moved                       190              0
-clock tree cells changed          0 of 164         0 of 265
-flops moved or added              0 of 1,652       0 of 2,567
-nets routed again                 200              0
-================================= ================ ===================
+================================= ============ ============ ============ ============
+figure                            top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
+================================= ============ ============ ============ ============
+instances of the base (no fill)   20,708       23,681       21,676       23,700
+2% of them                        414          473          433          474
+cells added                       0            0            0            0
+cells resized                     6            0            5            0
+cells moved                       0            0            0            0
+cells removed                     0            0            0            0
+fill cells added                  0            0            6            0
+ports moved                       190          0            190          0
+clock tree cells changed          0 of 156     0 of 244     0 of 164     0 of 265
+flops moved or added              0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
+nets routed again                 202          0            200          0
+================================= ============ ============ ============ ============
 
 5 Procedure
 ===========
