@@ -430,6 +430,15 @@ last-group term of the retire permission  When the last group retires and none i
   refetch or fault outside the window once on every index, and a drop
   in the edge of an older execution fault on every pair of slot and
   record port and once on every index.
+* A load-store record that is already in the fault macro when its
+  group enters the window. The mutants of release 1.1 that drop that
+  read (the kind test of the entering group and its group decode, in
+  slices 3, 5 and 6) survive every run, so the testbench does not make
+  this case in those slots, and it was not measured in the others.
+  Release 1.0 read the macro at every step, so the same gap was there
+  unseen. The review of the power change made the case with its own
+  comparison runs, 46 to 5,378 times a run (design review, row P2). The
+  testbench is locked for release 1.1, so the gap stays listed.
 * The 32-bit wrap of ``RETIRED`` and ``FLUSHES``.
 * Every throttle value; the runs use 0 to 17, a random upper byte on
   writes, and 255 for two groups.
