@@ -38,11 +38,16 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 43 make signoff, new grid       sign-off     38.3   0        9.8    4 edges  0   1,916
 45 top clock chains trimmed     final        31.1   0        9.0    -        0   2,290
 46 top grid at the load lines   final        26.7   0        9.9    8 edges  0   2,145
-47 interface ECO of the top      ECO          13.2   0        9.0    -        0   -
+47 interface ECO of the top     ECO          13.2   0        9.0    -        0   -
 48 make signoff, both revisions sign-off     26.3   0        8.9    -        0   2,172
-49 release runs, SLVT swap     sign-off     -      -        -      -        -   -
+49 release runs, SLVT swap      sign-off     -      -        -      -        -   -
 50 make signoff, clean checkout sign-off     26.3   0        8.9    -        0   2,172
-51 release runs of run 50      sign-off     26.3   0        8.9    -        0   2,172
+51 release runs of run 50       sign-off     26.3   0        8.9    -        0   2,172
+52 slice power change           sign-off     34.1   0        9.1    -        -   3,757
+53 top register tree balance    clock tree   -14.7  -88.6    -4.2   -        -   -
+54 first build of release 1.1   final        25.2   0        9.9    -        0   2,140
+55 make signoff, release 1.1    sign-off     28.8   0        9.7    -        0   2,022
+56 release runs of run 55       sign-off     28.8   0        9.7    -        0   2,022
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -59,6 +64,12 @@ recorded in run 50 (written by the command with --record), runs/signoff
 the verdict lines of that run (written by make excerpts), and
 runs/release those of the release runs of run 51 (written by make
 release-excerpts). Rows 50 and 51 give the base top's figures.
+Row 52 is the slice alone (its power, slack and clock checks), row 53
+the clock stage on the placement of the first top build of release
+1.1, and row 54 the layout's own final report of the top. Rows 55 and
+56 give sign-off's figures of the base top, whose file runs/signoff.csv
+now holds the figures of run 55, and runs/power the power profiles of
+that run (written by make excerpts with scripts/power_profile.py).
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
