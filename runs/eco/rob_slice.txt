@@ -1,17 +1,17 @@
 # Excerpt of the changed-instance report of the ECO of rob_slice, copied by make excerpts
-# from build/eco/rob_slice/changes.rpt on commit 240d4d2.
+# from build/eco/rob_slice/changes.rpt on commit c654376.
 Changed instances of rob_slice, ECO revision against the routed base
 
-instances of the base (no fill)    23700
+instances of the base (no fill)    23681
 cells added                        0
 cells removed                      0
 cells resized                      0
 cells moved                        0
-added, resized or moved            0 of 23700 (0.00%, limit 2%)
+added, resized or moved            0 of 23681 (0.00%, limit 2%)
 fill and decap cells               0 added, 0 removed
 ports moved                        0
-clock tree cells                   0 of 265 changed
-flops                              0 of 2567 moved, 0 added
+clock tree cells                   0 of 244 changed
+flops                              0 of 2570 moved, 0 added
 
 Instances
 change   name                                         cell before                cell after                 place before           place after
@@ -21,8 +21,8 @@ port                     shape before                             shape after
 
 Clock tree cells (name, cell, place, orientation) against the base
 Clock tree cells (name, cell, place, orientation) against the base
-  all 265 unchanged
+  all 244 unchanged
 
 Flop places against the base
-  all 2567 unchanged
+  all 2570 unchanged
 
