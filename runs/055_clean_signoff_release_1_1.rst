@@ -9,7 +9,7 @@ Run 55: make signoff of release 1.1 from a clean checkout
 commit c654376 with an empty build folder. The synthesis, both layouts,
 both ECOs and the slice views took about 15 minutes. The four whole
 sign-off runs then went two at a time with four threads each, slice
-first, in about 2 hours 30 minutes (2 hours 46 minutes for the whole make signoff), on a machine that also ran CI and
+first, in about 2 hours 40 minutes (2 hours 46 minutes for the whole make signoff), on a machine that also ran CI and
 the release runs of run 56 from the second hour on. The routed proofs,
 the own checks of both revisions, the pictures, the excerpts and the
 power profiles followed.
