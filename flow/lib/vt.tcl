@@ -19,6 +19,20 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $cells}]
 }
 
+# Setup repair sizes every cell of a failing cone, and with SLVT twins at
+# hand it takes them first. Repair runs once with SLVT barred, so that
+# sizing and buffering in LVT close what they can, and once more with
+# SLVT allowed for the endpoints that still miss.
+proc repair_setup_lvt_first {args} {
+  global dont_use
+  set slvt_cells *_ASAP7_75t_SL
+  set_dont_use $slvt_cells
+  repair_timing -setup {*}$args
+  unset_dont_use $slvt_cells
+  set_dont_use $dont_use
+  repair_timing -setup {*}$args
+}
+
 # Repair leaves more SLVT cells than the specification's 28% allows.
 # Cells with the most setup slack go back to their LVT twin, which has the
 # same footprint and pins, so the routing stays. They go in batches, and

@@ -74,7 +74,7 @@ estimate_parasitics -placement
 # ============================================================================
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_lvt_first -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

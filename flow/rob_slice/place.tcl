@@ -38,7 +38,7 @@ set_dont_touch [get_cells [port_buffers]]
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_setup_lvt_first
 
 # ============================================================================
 # Legalization

@@ -30,7 +30,7 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_lvt_first -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir route.congestion.rpt]
