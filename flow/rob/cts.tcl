@@ -573,7 +573,7 @@ puts "cts: [llength $tree_cells] clock tree cells kept from repair"
 # The hold delay cells are freed for hold repair alone, so that setup
 # repair never picks them.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_lvt_first -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -50,7 +50,7 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup_lvt_first
 
 # ============================================================================
 # Legalization
@@ -60,7 +60,7 @@ repair_timing -setup
 # setup is repaired once more from legal places.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup_lvt_first
 detailed_placement
 check_placement -verbose
 

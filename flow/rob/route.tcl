@@ -67,7 +67,7 @@ report_worst_slack -min
 # are routed anew from the start once repair is done.
 set hold_cells [get_lib_cells $hold_cell_patterns]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_lvt_first -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
@@ -83,7 +83,7 @@ report_worst_slack -min
 # repair follows on these routes, now updating them in place.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_lvt_first -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -150,6 +150,11 @@ set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 # chains, run 045), so the estimate may reach 625 ps at the top's
 # registers and 618 ps at the slices'. The chains are trimmed to those
 # aims once built, and the stage stops if its estimate leaves them.
+# The top's registers are aimed 12 ps behind the slices' registers,
+# because their routed mean came out 19 to 21 ps under the estimate
+# (runs 53 and 55) and so under the plan. Paths from the slices to the
+# top's registers gain those 12 ps, and paths from the top's registers
+# into the slices lose them.
 set clock_name               core_clk
 set clock_estimate_layers    {M6 M7}
 set clock_buffers            {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -163,7 +168,7 @@ set clock_trim_tolerance     3.0
 set clock_max_skew           30
 set clock_balance_tolerance  15.0
 set clock_slice_aim          376
-set clock_top_lead           0.0
+set clock_top_lead           -12.0
 set clock_flat_limit         640.0
 set clock_flat_margin        10.0
 set clock_route_allowance    {top 5.0 slice 12.0}
