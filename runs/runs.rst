@@ -48,6 +48,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 54 first build of release 1.1   final        25.2   0        9.9    -        0   2,140
 55 make signoff, release 1.1    sign-off     28.8   0        9.7    -        0   2,022
 56 release runs of run 55       sign-off     28.8   0        9.7    -        0   2,022
+57 LVT-first repair, top lead   final        43.7   0        10.6   -        0   2,003
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -70,6 +71,7 @@ the clock stage on the placement of the first top build of release
 56 give sign-off's figures of the base top, whose file runs/signoff.csv
 now holds the figures of run 55, and runs/power the power profiles of
 that run (written by make excerpts with scripts/power_profile.py).
+Row 57 is the layout's own final report of the top.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
