@@ -200,6 +200,11 @@ the same limits as the clock tree stage. Sign-off's clock check reads
 the routed slice at 242.1 ps of mean latency at SS, with 22.5 ps of
 skew over the registers and a clock slew of 27 ps at TT.
 
+The table gives release 1.0. In run 57 the tree alone came to 176.9 ps,
+so two delay buffers took the mean to 216.8 ps, and the routed slice
+has its registers at 204.6 to 229.8 ps (mean 217.2 ps, skew 25.2 ps) at
+SS and at a mean of 119.8 ps at FF.
+
 2.7 Routing and hand-off
 ------------------------
 
@@ -244,8 +249,16 @@ detailed route         +26.8     0      +9.2     23,698   74.6%
 The global route ends without overflow (its first routes were 150
 tracks short on 111 gcell edges). The detailed route ends with no
 marker after eight iterations, with 189,510 um of wire on M2 to M6.
-SLVT cells are 17.0% of the 23,698 cells. The routed timing of
-both modes, on extracted parasitics, is given below.
+SLVT cells are 17.0% of the 23,698 cells. Setup repair swaps the
+threshold of whole failing cones, and in release 1.1 it left 27.9% after
+the final stage had swapped back what it could, against the
+specification's 28%. Each setup repair of the slice and of the top now
+runs first with SLVT cells barred and then again with them allowed for
+the endpoints that still miss, so that SLVT goes only where LVT sizing
+and buffering cannot close. In run 57 the routed slice has 10.7% SLVT
+cells and +25.1 ps of setup, and the top 3.0% and +43.7 ps. The routed
+timing of both modes of release 1.0, on extracted parasitics, is given
+below.
 
 ====== ====== ========= ========= ======== ========
 mode   corner setup WNS setup TNS hold WNS hold TNS
@@ -538,16 +551,24 @@ below, at SS.
 quantity                            plan (ps)        derivation
 =================================== ================ ====================
 insertion to the top's registers    580 to 640       architecture
-slice registers behind the pin      233.6 to 255.2   slice's clock report
-aim for the slice clock pins        373              low in 370 to 390
-aim for the top's registers         609.7            373 + 242.7 - 6
+slice registers behind the pin      204.6 to 229.8   slice's clock report
+aim for the slice clock pins        376              low in 370 to 390
+aim for the top's registers         605.2            376 + 217.2 + 12
 skew over the top's registers       30               tree builder's bound
 =================================== ================ ====================
 
 The slice pins aim low in their range because the slice's registers
-reach 255.2 ps behind the pin and the flat insertion must stay within
-640 ps. The top's registers are aimed 6 ps ahead of the mean of the
-slice's registers (242.7 ps behind the pin) for the same reason. The
+reach up to 229.8 ps behind the pin and the flat insertion must stay
+within 640 ps, with 10 ps of margin and 12 ps allowed for routing. The
+top's registers are aimed 12 ps behind the mean of the slice's
+registers (217.2 ps behind the pin), because routing brought their mean
+19 to 21 ps under the clock stage's estimate in runs 53 and 55, and so
+under the plan. The slices' paths into the top's registers gain those
+12 ps, and the top's paths into the slices lose them. In run 57 the
+stage's estimate put the top's registers at a mean of 605.5 ps and the
+slice pins at 371.7 to 378.4 ps, and the routed top has its registers
+at 573.4 to 602.0 ps (mean 591.1 ps) and the slice pins at 359.0 to
+369.8 ps, a little under their range, as the flat limit allows. The
 tree's cells are LVT, which keeps the register tree alone at about
 350 ps, under the aim. The reg_clk tree is built by the tree builder
 alone. The flat skew over the top's and the slices' registers is

@@ -119,14 +119,14 @@ the OCV derates, from the final clock reports of both levels.
 ================================ ======= ======= ======= ======= ======= =======
 sinks                            SS min  SS max  SS mean FF min  FF max  FF mean
 ================================ ======= ======= ======= ======= ======= =======
-top registers (1,580)            573.5   597.4   586.8   309.7   330.5   320.6
-slice clock pins (8)             351.0   363.5           195.0   204.5
-slice registers behind the pin   233.6   255.2   242.7   126.8   141.1   131.6
+top registers (1,580)            573.4   602.0   591.1   317.8   341.1   331.0
+slice clock pins (8)             359.0   369.8           200.2   206.3
+slice registers behind the pin   204.6   229.8   217.2   112.1   126.7   119.8
 ================================ ======= ======= ======= ======= ======= =======
 
 The figures are in ps. On the estimated wires of the clock tree stage,
-the top's registers were at 592.2 to 614.2 ps (mean 603.4 ps), the slice
-pins at 356.0 to 363.1 ps, and the flat range at 589.6 to 618.3 ps at
+the top's registers were at 592.4 to 619.0 ps (mean 605.5 ps), the slice
+pins at 371.7 to 378.4 ps, and the flat range at 576.3 to 619.0 ps at
 SS, as the stage's plan report gives them. The project's flat clock
 check, which links both routed levels and removes the derates, gives
 the latest arrivals below.
@@ -134,18 +134,21 @@ the latest arrivals below.
 =========== ====== ============================== ================ ===========
 clock       corner sinks                          range (ps)       skew (ps)
 =========== ====== ============================== ================ ===========
-core_clk    SS     21,028 register and macro pins 580.3 to 628.8   48.6
-core_clk    FF     21,028 register and macro pins 314.8 to 350.9   36.1
-reg_clk     SS     55 registers                   80.6 to 82.4     1.8
-reg_clk     FF     55 registers                   45.4 to 47.6     2.2
+core_clk    SS     21,028 register and macro pins 566.7 to 614.6   47.9
+core_clk    FF     21,028 register and macro pins 313.1 to 346.9   33.8
+reg_clk     SS     55 registers                   92.5 to 96.5     4.0
+reg_clk     FF     55 registers                   54.3 to 57.9     3.5
 =========== ====== ============================== ================ ===========
 
-The insertion at the ``clk`` port is therefore at most 628.8 ps at SS,
-within the block's 640 ps (floorplan document, section 3.8), and that
-is the figure to balance rename and the execution cluster against. The
-ECO changed none of the 163 clock tree cells and moved no flop. Its
-flat figures are the same as the base's, and its top registers have a
-mean of 587.0 ps at SS.
+The insertion at the ``clk`` port is therefore 566.7 to 614.6 ps at SS
+and 313.1 to 346.9 ps at FF, within the block's 640 ps (floorplan
+document, section 3.8), and these are the ranges to balance rename and
+the execution cluster against. The top's registers sit 12 ps behind
+the slices' registers, so that their routed mean stays inside the
+plan's 580 to 640 ps. The ECO changed none of the 154 clock tree cells
+and moved no flop. Its flat figures are the same as the base's, and its
+top registers have a mean of 591.3 ps at SS. The figures are those of
+run 57.
 
 4 Resets
 ========
