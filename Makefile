@@ -190,6 +190,94 @@ $(addprefix bench-groups-,$(BENCH_GROUPS)): bench-groups-%:
 	$(MAKE) --no-print-directory bench RTL_DIR=build/rtl_groups_$* BENCH_DIR=build/bench_groups_$*
 
 # ============================================================================
+# Comparison with an earlier release
+# ============================================================================
+
+# The current top and a top built from the RTL of COMPARE_REF take the
+# same random stimulus, and every output and fault register is compared
+# in every cycle. The reference RTL is taken from git, and its modules and
+# package get the suffix _ref, so that both tops elaborate together. Each
+# group count gets its own copies of both, with GROUPS set as for
+# bench-groups. COMPARE_LIST gives each run's name, group count and
+# settings.
+COMPARE_REF    ?= 240d4d2
+COMPARE_LIST   ?= tests/compare/runs.txt
+COMPARE_JOBS   ?= 2
+COMPARE_DIR    := build/compare
+COMPARE_LOGS   := $(COMPARE_DIR)/$(COMPARE_REF)
+COMPARE_GROUPS := 48 96 120
+
+compare_names  = $(shell awk '!/^ *(\#|$$)/ {print $$1}' $(COMPARE_LIST))
+compare_groups = $(shell awk '$$1 == "$(1)" {print $$2}' $(COMPARE_LIST))
+compare_args   = $(shell awk '$$1 == "$(1)" {$$1 = $$2 = ""; print}' $(COMPARE_LIST))
+
+.PHONY: compare compare-sources
+
+compare:
+	rm -rf $(COMPARE_LOGS)
+	mkdir -p $(COMPARE_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(COMPARE_JOBS) $(addprefix compare-run-,$(compare_names)) || status=1; \
+	python3 tests/compare/summary.py $(foreach name,$(compare_names),$(COMPARE_LOGS)/$(name).log) \
+	  > $(COMPARE_LOGS)/summary.txt || status=1; \
+	cat $(COMPARE_LOGS)/summary.txt; \
+	exit $$status
+
+compare-sources: $(foreach groups,$(COMPARE_GROUPS),$(COMPARE_DIR)/rtl_$(groups)/files.f $(COMPARE_DIR)/ref_$(COMPARE_REF)_$(groups)/files.f)
+
+$(COMPARE_DIR)/rtl_%/files.f: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SOURCES_rob) $(@D)/
+	sed -i 's/^\( *localparam int GROUPS *= *\)[0-9]*;/\1$*;/' $(@D)/rob_pkg.sv
+	grep -q '^ *localparam int GROUPS *= *$*;' $(@D)/rob_pkg.sv
+	printf '%s\n' $(addprefix $(@D)/,$(notdir $(SOURCES_rob))) > $@
+
+# Every module and package that the reference defines is renamed where it
+# is defined, instantiated or imported, and no module may be left
+# without the suffix.
+$(COMPARE_DIR)/ref_$(COMPARE_REF)_%/files.f: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git show '$(COMPARE_REF):design.json' | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(@D)/sources.txt
+	while read -r file; do git show "$(COMPARE_REF):$$file" > $(@D)/$$(basename $$file); done < $(@D)/sources.txt
+	names=$$(sed -n 's/^ *\(module\|package\) *\([A-Za-z0-9_]*\).*/\2/p' $(@D)/*.sv | paste -sd '|'); \
+	sed -i -E "s/\b($$names)\b/\1_ref/g" $(@D)/*.sv
+	! grep -h '^ *\(module\|package\) ' $(@D)/*.sv | grep -v '_ref\b'
+	sed -i 's/^\( *localparam int GROUPS *= *\)[0-9]*;/\1$*;/' $(@D)/rob_pkg.sv
+	grep -q '^ *localparam int GROUPS *= *$*;' $(@D)/rob_pkg.sv
+	sed 's|^.*/|$(@D)/|' $(@D)/sources.txt > $@
+
+# Each run builds both tops alone, so it takes one thread. COMPARE_CURRENT
+# replaces the copy of the current RTL.
+compare-run-%: THREADS := 1
+compare-run-%: compare-sources
+	@test -n '$(call compare_groups,$*)' || { echo 'FAIL $*: not in $(COMPARE_LIST)'; exit 1; }
+	$(call simulate,compare_tb,$(COMPARE_LOGS),$*,-f $(or $(COMPARE_CURRENT),$(COMPARE_DIR)/rtl_$(call compare_groups,$*))/files.f \
+	  -f $(COMPARE_DIR)/ref_$(COMPARE_REF)_$(call compare_groups,$*)/files.f +incdir+tests/compare tests/compare/compare_tb.sv,\
+	  $(call compare_args,$*) +reference=$(COMPARE_REF) +period_ns=$(BENCH_PERIOD))
+
+# The comparison must fail on a copy of the current RTL whose fault macro
+# is never read for a group of kind 10, a fault that the testbench of
+# release 1.1 does not find.
+COMPARE_BAD_RUN := lsu_only_120
+
+.PHONY: compare-fail
+
+compare-fail: compare-sources
+	rm -rf $(COMPARE_DIR)/rtl_unread
+	cp -r $(COMPARE_DIR)/rtl_120 $(COMPARE_DIR)/rtl_unread
+	sed -i 's/head_step & ((head != h_next) | ahead_record)/head_step \& (head != h_next)/' $(COMPARE_DIR)/rtl_unread/rob_slice.sv
+	! cmp -s $(COMPARE_DIR)/rtl_120/rob_slice.sv $(COMPARE_DIR)/rtl_unread/rob_slice.sv
+	sed -i 's|/rtl_120/|/rtl_unread/|' $(COMPARE_DIR)/rtl_unread/files.f
+	if $(MAKE) --no-print-directory compare-run-$(COMPARE_BAD_RUN) COMPARE_CURRENT=$(COMPARE_DIR)/rtl_unread \
+	    COMPARE_LOGS=$(COMPARE_DIR)/unread_$(COMPARE_REF) > /dev/null; then \
+	  echo 'FAIL compare-fail: no difference found with the fault'; exit 1; \
+	fi
+	grep -m 1 '^MISMATCH' $(COMPARE_DIR)/unread_$(COMPARE_REF)/$(COMPARE_BAD_RUN).log
+	echo 'PASS compare-fail'
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

@@ -141,6 +141,7 @@ folder `build/` may be a link to a cache folder.
 | `make synth` | synthesis of the slice and the top |
 | `make place` | floorplan and placement of both levels |
 | `make bench` | the twelve testbench runs in the simulator |
+| `make compare`, `make compare-fail` | the current top against the top of an earlier commit (`COMPARE_REF`, release 1.0 by default) on the same random stimulus at 120, 96 and 48 groups, every port and fault register compared in every cycle, and the comparison failing on a planted fault |
 | `make checks`, `make checks-fail` | the project's own checks (four-state reset, SLVT share, flat timing, flat clock, scan shift) and their failures on bad inputs |
 | `make checks-eco` | the same own checks on the routed ECO revision of both levels |
 | `make check-floorplan-eco`, `make check-floorplan-eco-bad` | the ECO top held to its own pin plan, and the base's top failing it |
