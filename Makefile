@@ -199,7 +199,8 @@ $(addprefix bench-groups-,$(BENCH_GROUPS)): bench-groups-%:
 # package get the suffix _ref, so that both tops elaborate together. Each
 # group count gets its own copies of both, with GROUPS set as for
 # bench-groups. COMPARE_LIST gives each run's name, group count and
-# settings.
+# settings. Each run keeps two threads busy in the simulator, so two runs
+# at a time stay within THREADS.
 COMPARE_REF    ?= 240d4d2
 COMPARE_LIST   ?= tests/compare/runs.txt
 COMPARE_JOBS   ?= 2
@@ -248,7 +249,7 @@ $(COMPARE_DIR)/ref_$(COMPARE_REF)_%/files.f: FORCE
 	grep -q '^ *localparam int GROUPS *= *$*;' $(@D)/rob_pkg.sv
 	sed 's|^.*/|$(@D)/|' $(@D)/sources.txt > $@
 
-# Each run builds both tops alone, so it takes one thread. COMPARE_CURRENT
+# Runs go side by side, so each builds with one thread. COMPARE_CURRENT
 # replaces the copy of the current RTL.
 compare-run-%: THREADS := 1
 compare-run-%: compare-sources
