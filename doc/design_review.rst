@@ -20,7 +20,10 @@ comparison of both tops at every port and fault register over about
 seven million cycles at 48, 96 and 120 groups with faults, resets and
 a full drain queue (no mismatch), and six mutants of the change. The
 timing of the new read enable and the power figure were left to the
-sign-off runs.
+sign-off runs. Those comparison runs were not kept. Rows P1 to P6 now
+cite ``make compare`` instead, which rebuilds the comparison of the
+current top with the top of an earlier commit at every port and fault
+register (run 58).
 
 ==== ======== ========================================== ============================================ ==========================================
 id   severity failing case                               fix or reason for none                       covered by
@@ -121,29 +124,41 @@ E8   low      A buffer level with the upper pins would   Noted in the plan. The 
 E9   low      The figures name no run and the review     Every figure names the base run, and this    this table
               was claimed before it was done.            table records the review.
 P1   none     Resets: the slice leaves reset two edges   No fault. The kind flops are cleared while   bench runs ``reset_core``, ``reset_reg``
-              before the top, with records in flight.    reset holds their clock gates open, so the   and ``reset_both``; comparison runs with
-                                                         read enable is never unknown, and the head   203 resets, 46 with records in flight
-                                                         and ``h`` leave reset equal.
-P2   none     A record's path against the entering       No fault. A group of kind 10 in the read     comparison runs, the kind edge at 1 to
-              edge, with the kind set at, before and     cycle is read. A group that turns to kind    12 cycles before the entering edge and the
-              after the read cycle and the macro write   10 one cycle later gets its record from the  write at 0 to 12 cycles before it, and a
-              at the entering edge, and a flush in       landing register, and one that turns at the  skipped read with a landing record 46 to
-              every cycle of the path.                   entering edge from the take and the landing  5,378 times a run
-                                                         that follows.
-P3   none     Findings R2, S2 and S3 with the change:    No fault. The forwarding paths are those of  bench run ``stops``; comparison runs with
-              records at window offsets 0, 1 and 2, on   release 1.0, and the read is made whenever   the drain queue full for 6,000 to 35,000
-              the entering entry, and from a full queue. the macro can hold the record.               cycles
+              before the top, with records in flight.    reset holds their clock gates open, so the   and ``reset_both``; ``make compare`` with
+                                                         read enable is never unknown, and the head   3,503 resets in mid-traffic (1,207 core,
+                                                         and ``h`` leave reset equal.                 1,125 register, 1,171 both), 935 of the
+                                                                                                      core resets with records in flight
+P2   none     A record's path against the entering       No fault. A group of kind 10 in the read     ``make compare``: 530,490 groups entering
+              edge, with the kind set at, before and     cycle is read. A group that turns to kind    with their record already in the fault
+              after the read cycle and the macro write   10 one cycle later gets its record from the  macro, at least 486 a slot in every run;
+              at the entering edge, and a flush in       landing register, and one that turns at the  the kind set 1 to 12 cycles before the
+              every cycle of the path.                   entering edge from the take and the landing  entering edge 331,438 times, the macro
+                                                         that follows.                                write 0 to 12 cycles before it 249,596
+                                                                                                      times, 80,116 skipped reads with a
+                                                                                                      landing record; ``make compare-fail``
+P3   none     Findings R2, S2 and S3 with the change:    No fault. The forwarding paths are those of  bench run ``stops``; ``make compare``,
+              records at window offsets 0, 1 and 2, on   release 1.0, and the read is made whenever   with a drain queue full for up to 255,746
+              the entering entry, and from a full queue. the macro can hold the record.               slice cycles a run, records landing at
+                                                                                                      window offsets 0, 1 and 2 (889,723,
+                                                                                                      727,905 and 641,773 times) and 87,108
+                                                                                                      entries taken from the queue
 P4   none     A record in the drain queue at entry, a    No fault. A queued record is read from the   bench runs ``overflow``, ``flush`` and
-              dropped record of the entering group, and  queue. A drop gives kind 11, whose address   ``reuse``; comparison runs
-              a reused index with a stale kind 10.       is never read. A stale kind only adds a
-                                                         read.
+              dropped record of the entering group, and  queue. A drop gives kind 11, whose address   ``reuse``; ``make compare``, with 87,108
+              a reused index with a stale kind 10.       is never read. A stale kind only adds a      records taken from the queue at entry,
+                                                         read.                                        881,679 dropped records, 45 of them in the
+                                                                                                      entering edge of their group, and 7,035
+                                                                                                      reads for an index not allocated
 P5   low      The head moves other than by one group.    The term that reads the macro then is a      listed with the mutant figures when a
-                                                         safeguard that no allowed input reaches, so  mutant lands in it (verification
-                                                         a mutant that removes it, or one that loads  section 6)
-                                                         the address at every step, survives. The
-                                                         specification says so (section 5.3).
-P6   none     Any port that could show an unloaded       No fault. The address reaches only the       comparison of the fault registers and the
-              address or a skipped read.                 fault address registers, under kind 10.      read data at every cycle
+                                                         safeguard that no allowed input reaches, so  mutant lands in it (verification section
+                                                         a mutant that removes it, or one that loads  6); ``make compare`` saw no head move
+                                                         the address at every step, survives. The     other than one step in 2,424,631 head
+                                                         specification says so (section 5.3).         steps a slice, so no run reaches the term
+P6   none     Any port that could show an unloaded       No fault. The address reaches only the       ``make compare``: every output bit and
+              address or a skipped read.                 fault address registers, under kind 10.      ``FAULT_INFO``, ``FAULT_LO`` and
+                                                                                                      ``FAULT_HI`` of both tops compared in
+                                                                                                      every cycle, 40.5 million cycles against
+                                                                                                      release 1.0 and again against release
+                                                                                                      1.1, no difference
 P7   low      The specification's record of the change   The record cites this table by title and     this table
               named this table by file and had no rows   section, and the figure names run 52.
               for it, and a figure named no run.
