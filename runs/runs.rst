@@ -71,7 +71,9 @@ the clock stage on the placement of the first top build of release
 56 give sign-off's figures of the base top, whose file runs/signoff.csv
 now holds the figures of run 55, and runs/power the power profiles of
 that run (written by make excerpts with scripts/power_profile.py).
-Row 57 is the layout's own final report of the top.
+Row 57 is the layout's own final report of the top. Run 58 compared
+the RTL with the RTL of releases 1.0 and 1.1 in simulation and has no
+row, because it built no layout.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
