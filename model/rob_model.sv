@@ -53,6 +53,7 @@ package rob_model_pkg;
   localparam int REG_SLACK    = 4;
   localparam int NEVER        = 32'h3fff_ffff;
   localparam int LONG_AGO     = -100000;
+  localparam int ENTRY_OFFSETS = 8;
 
   // ==========================================================================
   // Field access
@@ -129,8 +130,22 @@ package rob_model_pkg;
     // drain queues, one a slice, and the records landed in front of them
     int                dq_count  [SLOTS];
     int                dq_group  [SLOTS][DRAIN_DEPTH];
+    int                dq_port   [SLOTS][DRAIN_DEPTH];
     int                land_count [SLOTS];
     int                land_group [SLOTS][LSF_PORTS];
+    int                land_port  [SLOTS][LSF_PORTS];
+
+    // fault words of the macros, and the edge at which each group entered
+    // the window; a word keeps its record across allocation and reset
+    int                word_edge    [GROUPS][SLOTS];
+    int                word_port    [GROUPS][SLOTS];
+    bit                word_flushed [GROUPS][SLOTS];
+    bit                word_after_flush [GROUPS][SLOTS];
+    int                enter_edge   [GROUPS];
+
+    // splits on a record read from the fault macro at window entry
+    int                entry_cases [SLOTS][LSF_PORTS][ENTRY_OFFSETS+1][2];
+    bit                entry_index [SLOTS][GROUPS];
 
     // decisions and acceptances by cycle
     retire_t           dec_kind        [RING];
@@ -202,6 +217,18 @@ package rob_model_pkg;
       thr_active      = 0;
       thr_lost        = 0;
       resets.push_back('{0, -1, -1});
+      for (int g = 0; g < GROUPS; g++) begin
+        enter_edge[g] = -1;
+        for (int s = 0; s < SLOTS; s++) begin
+          word_edge[g][s]        = -1;
+          word_port[g][s]        = -1;
+          word_flushed[g][s]     = 0;
+          word_after_flush[g][s] = 0;
+          entry_index[s][g]      = 0;
+        end
+      end
+      foreach (entry_cases[s, j, o, f])
+        entry_cases[s][j][o][f] = 0;
       init_state();
       reg_hist.push_back(snapshot());
     endfunction
@@ -229,6 +256,9 @@ package rob_model_pkg;
 
     function void write_group(int g, bit [ALLOC_W-1:0] data, int serial);
       clear_group(g);
+      enter_edge[g] = -1;
+      for (int s = 0; s < SLOTS; s++)
+        word_edge[g][s] = -1;
       st_valid[g]  = 1;
       st_live[g]   = group_live(data);
       st_data[g]   = data;
@@ -573,7 +603,9 @@ package rob_model_pkg;
 
       retired++;
       last_retire = n;
+      enter_edge[wrap(g + 3)] = n + 3;
       if (kind == RETIRE_SPLIT) begin
+        count_entry(g, slot);
         cause = {st_kind[g][slot], st_code[g][slot]};
         dec_flush_first[r] = wrap(g + 1);
         dec_flush_count[r] = count - 1;
@@ -647,16 +679,20 @@ package rob_model_pkg;
       // drain queues: write the oldest entry, kill cleared groups, then
       // take the records ranked in the cycle before
       for (int s = 0; s < SLOTS; s++) begin
+        if (dq_count[s] > 0)
+          write_word(dq_group[s][0], s, dq_port[s][0], n + 1);
         kept = 0;
         for (int e = 1; e < dq_count[s]; e++) begin
           if (retire_cleared(r2, dq_group[s][e]) || flushed_by(r2, dq_group[s][e]))
             continue;
           dq_group[s][kept] = dq_group[s][e];
+          dq_port[s][kept]  = dq_port[s][e];
           kept++;
         end
         for (int a = 0; a < land_count[s]; a++)
           if (!flushed_by(r2, land_group[s][a]) && kept < DRAIN_DEPTH) begin
             dq_group[s][kept] = land_group[s][a];
+            dq_port[s][kept]  = land_port[s][a];
             kept++;
           end
         dq_count[s]   = kept;
@@ -671,11 +707,70 @@ package rob_model_pkg;
       if (dec_kind[r2] != RETIRE_NONE)
         clear_group(dec_group[r2]);
       if (dec_kind[r2] == RETIRE_SPLIT)
-        for (int j = 0; j < dec_flush_count[r2]; j++)
+        for (int j = 0; j < dec_flush_count[r2]; j++) begin
+          for (int s = 0; s < SLOTS; s++)
+            if (word_edge[wrap(dec_flush_first[r2] + j)][s] >= 0)
+              word_flushed[wrap(dec_flush_first[r2] + j)][s] = 1;
           clear_group(wrap(dec_flush_first[r2] + j));
+        end
 
       if (acc_kept[ring_slot(n - 1)])
         write_group(acc_index[ring_slot(n - 1)], acc_data[ring_slot(n - 1)], acc_serial[ring_slot(n - 1)]);
+    endfunction
+
+    // ========================================================================
+    // Fault words and window entry
+    // ========================================================================
+
+    // The entry that the queue writes at an edge is written even when its
+    // group is killed in the same cycle.
+    function void write_word(int g, int s, int port, int edge_number);
+      word_edge[g][s]        = edge_number;
+      word_port[g][s]        = port;
+      word_after_flush[g][s] = word_flushed[g][s];
+      word_flushed[g][s]     = 0;
+    endfunction
+
+    // A split on a load-store record that reached the macro before its
+    // group entered the window. The read for that entry is at the edge
+    // before the entry, and it is the last one that sees the word.
+    function void count_entry(int g, int s);
+      int offset;
+      if (st_kind[g][s] != KIND_LSF || word_edge[g][s] < 0 || enter_edge[g] < 0)
+        return;
+      offset = enter_edge[g] - word_edge[g][s];
+      if (offset < 1)
+        return;
+      if (offset > ENTRY_OFFSETS)
+        offset = ENTRY_OFFSETS;
+      entry_cases[s][word_port[g][s]][offset][word_after_flush[g][s]]++;
+      entry_index[s][g] = 1;
+    endfunction
+
+    function void report_entries(string run);
+      string more = "+";
+      string none = "";
+      int total;
+      int slot_total;
+      int indices;
+      total = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_total = 0;
+        indices    = 0;
+        for (int j = 0; j < LSF_PORTS; j++)
+          for (int o = 1; o <= ENTRY_OFFSETS; o++)
+            for (int f = 0; f < 2; f++)
+              if (entry_cases[s][j][o][f] > 0) begin
+                $display("ENTRY slot %0d port %0d offset %0d%s flush %0d cases %0d",
+                         s, j, o, (o == ENTRY_OFFSETS) ? more : none, f, entry_cases[s][j][o][f]);
+                slot_total += entry_cases[s][j][o][f];
+              end
+        for (int g = 0; g < GROUPS; g++)
+          indices += entry_index[s][g];
+        $display("ENTRY slot %0d cases %0d indices %0d of %0d", s, slot_total, indices, GROUPS);
+        total += slot_total;
+      end
+      $display("ENTRY total %s cases %0d", run, total);
     endfunction
 
     // ========================================================================
@@ -774,6 +869,7 @@ package rob_model_pkg;
           if (retire_cleared(ring_slot(c), g)) begin
           end else if (free > 0) begin
             land_group[slice][land_count[slice]] = g;
+            land_port[slice][land_count[slice]]  = arrival_port[best] - LSF_FIRST;
             land_count[slice]++;
             free--;
             queued++;

@@ -1850,6 +1850,136 @@ module rob_tb;
     read_faults();
   endtask
 
+  // A load-store record that is written into the fault macro before its
+  // group enters the window, so that the entry takes it from the macro
+  // read. A head group with one late slot and groups without live slots
+  // hold the target outside the window. The record is at its port so that
+  // it is written offset edges before the entering edge, and offset 1 is
+  // a write at the edge of the read itself.
+  //
+  // With plant_gap set, a group younger than the target, at the index that
+  // the next case's target takes, leaves a record for plant_slot in the
+  // macro and is flushed by the target's split, so that the next case's
+  // word holds a flushed group's record until its own record is written.
+  task automatic entry_case(int slot, int port, int offset, int extra, int plant_gap, int plant_slot);
+    group_c head_group;
+    group_c filler;
+    group_c target;
+    group_c plant;
+    int     late;
+    int     record_cycle;
+    int     late_cycle;
+    int     stop_at;
+
+    late = (slot + 1) % SLOTS;
+    head_group = new_group(SLOTS'(1 << late));
+    head_group.manual = 1;
+    offer(head_group);
+    for (int i = 0; i < 2 + extra; i++) begin
+      filler = new_group('0);
+      filler.manual = 1;
+      offer(filler);
+    end
+    target = new_group('1);
+    target.manual = 1;
+    offer(target);
+    plant = null;
+    if (plant_gap > 0) begin
+      for (int i = 1; i < plant_gap; i++) begin
+        filler = new_group('0);
+        filler.manual = 1;
+        offer(filler);
+      end
+      plant = new_group(SLOTS'(1 << plant_slot));
+      plant.manual = 1;
+      offer(plant);
+    end
+    stop_at = cycle + 200;
+    while (target.index < 0 && cycle < stop_at)
+      step();
+    if (target.index < 0) begin
+      fail($sformatf("entry case on slot %0d was not accepted", slot));
+      return;
+    end
+
+    // The entering edge is record_cycle + 4 + offset. The planted group is
+    // accepted plant_gap cycles after the target, and its record follows
+    // the target's, so that it never delays it in a shared queue, and
+    // reaches the macro by the entering edge + 1, before the flush.
+    record_cycle = target.accept_cycle + 1;
+    if (plant != null && record_cycle < target.accept_cycle + plant_gap - offset)
+      record_cycle = target.accept_cycle + plant_gap - offset;
+    if (record_cycle < cycle)
+      record_cycle = cycle;
+    late_cycle = record_cycle + offset - 1 - extra;
+    if (late_cycle < cycle) begin
+      record_cycle += cycle - late_cycle;
+      late_cycle = cycle;
+    end
+
+    finish_group(target, 0, record_cycle - cycle, SLOTS'(1 << slot));
+    add_completion(target, slot, record_cycle - cycle, DONE_LSU, LSF_FIRST + port);
+    add_completion(head_group, late, late_cycle - cycle, DONE_PLAIN);
+    if (plant != null) begin
+      while (plant.index < 0 && cycle < stop_at)
+        step();
+      add_completion(plant, plant_slot, (cycle > record_cycle) ? 0 : record_cycle + 1 - cycle,
+                     DONE_LSU, LSF_FIRST + pick(0, LSF_PORTS - 1));
+    end
+    while (!target.finished && cycle < stop_at)
+      step();
+    if (!target.finished)
+      fail($sformatf("group %0d (index %0d) with a record in the macro did not split", target.serial, target.index));
+  endtask
+
+  // Every index on every slot once, with the record port, the offset (1 to
+  // 4) and the flushed word turning within each slot
+  bit entry_taken [SLOTS][GROUPS];
+
+  function automatic int entry_extra(int slot, int head);
+    for (int extra = 0; extra < 4; extra++)
+      if (!entry_taken[slot][wrap(head + 3 + extra)])
+        return extra;
+    return 0;
+  endfunction
+
+  task automatic entry_sweep();
+    int total;
+    int head;
+    int extra;
+    int next_extra;
+    int target;
+    int rest;
+    int plant_gap;
+    int next_slot;
+
+    knobs = quiet_knobs();
+    drain();
+    foreach (entry_taken[s, g])
+      entry_taken[s][g] = 0;
+    total = SLOTS * GROUPS;
+    head  = model.head;
+    extra = entry_extra(0, head);
+    for (int k = 0; k < total; k++) begin
+      target = wrap(head + 3 + extra);
+      entry_taken[k / GROUPS][target] = 1;
+      rest       = k % GROUPS;
+      plant_gap  = 0;
+      next_slot  = 0;
+      next_extra = 0;
+      if (k + 1 < total) begin
+        next_slot  = (k + 1) / GROUPS;
+        next_extra = entry_extra(next_slot, wrap(target + 1));
+        if ((((k + 1) % GROUPS) / 12) % 2 == 1)
+          plant_gap = 4 + next_extra;
+      end
+      entry_case(k / GROUPS, rest % LSF_PORTS, 1 + (rest / LSF_PORTS) % 4, extra, plant_gap, next_slot);
+      head  = wrap(target + 1);
+      extra = next_extra;
+    end
+    drain();
+  endtask
+
   task automatic test_flush();
     group_c head_group;
     int     waits[5] = '{3, 6, 12, 30, 60};
@@ -1897,6 +2027,9 @@ module rob_tb;
     run(12);
     drain();
     read_faults();
+
+    // records read from the fault macro as their group enters the window
+    entry_sweep();
     audit();
   endtask
 
@@ -2597,6 +2730,7 @@ module rob_tb;
              test_name, cycle, model.commits, model.splits, model.silent, model.discarded,
              model.reset_count - 1, reg_transfers, reg_aborted);
     $display("INFO core domain released %0d cycles after rst_n rose", model.release_latency);
+    model.report_entries(test_name);
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else begin
