@@ -1861,6 +1861,16 @@ module rob_tb;
   // the next case's target takes, leaves a record for plant_slot in the
   // macro and is flushed by the target's split, so that the next case's
   // word holds a flushed group's record until its own record is written.
+  // A skipped read leaves the last word read, or zero, on the macro
+  // outputs, and the redirect shows only the cause. The sweep's causes are
+  // therefore never zero and never repeat within 255 records.
+  int entry_cause = 0;
+
+  function automatic bit [RCAUSE_W-1:0] next_entry_cause();
+    entry_cause = entry_cause % 255 + 1;
+    return RCAUSE_W'(entry_cause);
+  endfunction
+
   task automatic entry_case(int slot, int port, int offset, int extra, int plant_gap, int plant_slot);
     group_c head_group;
     group_c filler;
@@ -1919,12 +1929,14 @@ module rob_tb;
 
     finish_group(target, 0, record_cycle - cycle, SLOTS'(1 << slot));
     add_completion(target, slot, record_cycle - cycle, DONE_LSU, LSF_FIRST + port);
+    schedule[schedule.size()-1].record[RCAUSE_LSB +: RCAUSE_W] = next_entry_cause();
     add_completion(head_group, late, late_cycle - cycle, DONE_PLAIN);
     if (plant != null) begin
       while (plant.index < 0 && cycle < stop_at)
         step();
       add_completion(plant, plant_slot, (cycle > record_cycle) ? 0 : record_cycle + 1 - cycle,
                      DONE_LSU, LSF_FIRST + pick(0, LSF_PORTS - 1));
+      schedule[schedule.size()-1].record[RCAUSE_LSB +: RCAUSE_W] = next_entry_cause();
     end
     while (!target.finished && cycle < stop_at)
       step();
@@ -1955,6 +1967,7 @@ module rob_tb;
 
     knobs = quiet_knobs();
     drain();
+    $display("INFO entry sweep from cycle %0d", cycle);
     foreach (entry_taken[s, g])
       entry_taken[s][g] = 0;
     total = SLOTS * GROUPS;
