@@ -23,7 +23,8 @@ timing of the new read enable and the power figure were left to the
 sign-off runs. Those comparison runs were not kept. Rows P1 to P6 now
 cite ``make compare`` instead, which rebuilds the comparison of the
 current top with the top of an earlier commit at every port and fault
-register (run 58).
+register (run 58). Rows Q1 to Q4 come from the review of release 1.1
+and its sign-off figures.
 
 ==== ======== ========================================== ============================================ ==========================================
 id   severity failing case                               fix or reason for none                       covered by
@@ -167,6 +168,24 @@ P8   low      The freeze rule still said that later RTL  The rule names the reop
 P9   low      "No record in the macro" is wrong after    Reworded to "no record of its own", and the  specification sections 5.3 and 6.2
               reuse, and a rule of the interface was     rule stands in the interface alone.
               repeated in the specification.
+Q1   medium   The slice's SLVT share rose from 17.4% to  The SLVT cells sat on the completion decode  run 57 (slice 10.7%, top 3.0%); own check
+              27.9% with the power change, 0.1% under    and drop paths into the slot status, not on  ``slvt_share`` in every make signoff
+              the 28% limit, so any later change at the  the new read logic. Setup repair's first
+              slice breaks it.                           sizing step swaps thresholds over whole
+                                                         failing cones. Every setup repair now runs
+                                                         first with SLVT barred.
+Q2   low      Rows P1 to P6 cite comparison runs that    ``make compare`` rebuilds the comparison     run 58
+              nothing in the repository rebuilds.        against any earlier commit, and the rows
+                                                         cite it.
+Q3   medium   The top's registers have a routed mean     The top's registers are aimed 12 ps behind   run 57 (mean 591.1 ps); sign-off's clock
+              insertion of 574.3 ps, under the plan's    the slices' registers. The integration       check in every make signoff
+              580 to 640 ps, which balances the block    notes give the ranges at SS and FF that the
+              with rename and the execution cluster.     core balances against.
+Q4   high     The top's control mutants fail (55% of     The flush run sweeps every index of every    bench run ``flush`` (``ENTRY`` counts at
+              20): no run makes a load-store record      slot with a record written into the macro    120, 96 and 48 groups); mutant figures of
+              that is already in the fault macro when    1 to 4 edges before the entering edge, from  make signoff
+              its group enters the window in slots 3, 5  each record port, with the word holding an
+              and 6.                                     earlier or a flushed group's record.
 ==== ======== ========================================== ============================================ ==========================================
 
 2 Points checked and found sound
