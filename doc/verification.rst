@@ -38,6 +38,9 @@ visible at the ports, and a reset, whose effect on the outputs starts a
 few cycles after ``rst_n`` falls.
 
 Every run ends with exactly one line ``BENCH PASS`` or ``BENCH FAIL``.
+Before it, every run prints the model's count of splits on a load-store
+record that the slice read from the fault macro as its group entered the
+window (``ENTRY`` lines, section 7).
 A run fails on any mismatch, on a drain that does not empty the ROB, on
 a register transfer without ``reg_ack`` within 60 reg_clk cycles, and on
 a watchdog at 60,000 core cycles. Checks start after the first release
@@ -159,7 +162,13 @@ run                      covers                                           findin
                          micro-ops on every port up to D+7, and the
                          flushed indices allocated again from D+8 (or
                          after a core reset started in the flush cycle)
-                         with records at once
+                         with records at once; a load-store record        specification 5.3,   ``ENTRY`` case counts
+                         written into the fault macro 1 to 4 edges        9 and 11.1
+                         before its group enters the window, on every
+                         index of every slot, twice below 96 groups,
+                         with the record port, the offset and the
+                         word's earlier content (a retired or a flushed
+                         group's record) turning
 ``test=overflow``        three records a cycle for one slot over six      R4, interface 3,
                          cycles, oldest on the highest and on the lowest  specification 5.4
                          port; the queue held full by younger records,
@@ -243,7 +252,7 @@ run                      cycles   RTL (s)  mutant build (s)
 ``test=workload``        3,958    1.2      1.7
 ``test=stops``           30,172   5.4      11.5
 ``test=reuse``           11,816   2.3      4.3
-``test=flush``           7,867    2.1      3.0
+``test=flush``           26,013   4.6      not run
 ``test=overflow``        9,312    2.3      3.3
 ``test=regport``         6,236    1.4      2.4
 ``test=collide``         5,986    1.6      2.4
@@ -254,13 +263,24 @@ run                      cycles   RTL (s)  mutant build (s)
 ``test=random +seed=2``  6,685    1.7      2.5
 ======================== ======== ======== ================
 
-The twelve wall times add up to 25.2 s in the RTL build and 41.0 s in the
-mutant build, where the stops run takes 11.5 s of a limit of 32 s a run.
+The flush run's row includes the window-entry phase. Its time is the
+mean of two runs of one build in the sign-off's simulator, in which the
+flush run of the bench before that phase took 1.3 and 1.5 s. With the phase the sign-off's
+bench check reports 29.7 s and 31.8 s of RTL simulation for the twelve
+(``signoff run signoff/rob.toml --only lock,design,bench --out
+build/signoff/bench_after`` and ``bench_final``, load average about 9
+and 10), against 27.2 s for the bench before it on the same day
+(``build/signoff/bench_before``, about 7). The mutant build was not run
+with the phase.
+
+Before the window-entry phase the twelve wall times added up to 25.2 s
+in the RTL build and 41.0 s in the mutant build, where the stops run
+took 11.5 s of a limit of 32 s a run.
 The execution faults outside the window take about 18,400 of the stops
 run's cycles. All twelve also pass in the event-driven simulator in four
 states (``make bench``), and at 48 and 96 groups (``make
 bench-groups``). The sign-off's gate simulation has not been run with
-the cases of run 44. With the bench before them it passed at both levels
+the cases of run 44 or with the window-entry phase. With the bench before them it passed at both levels
 on the synthesized and the final netlists, from three random starts and
 from all ones (24 of 24 items each).
 
@@ -398,16 +418,23 @@ one slice alone                           (specification section 6.1), so a stal
                                           up to D+7, and the flush run's probes after every split, pass.
 enable of the retire output registers     The top reads them only in the cycle after a retire, when
 and reset of the live output              both are loaded from the same window entry (specification
-                                          section 6.2).
+                                          section 6.2). All twelve runs pass with the enable stuck at 1
+                                          or the reset left out in every slice, the reset also in the
+                                          core resets of mid-traffic.
 kind test of the fault macro's read       The read is needed only for a group of kind 10 (specification
-enable, and its term for a head move      section 5.3). A mutant that reads for every group, or that
-other than one step                       drops the term for other head moves, only adds or keeps reads
+enable when it reads more, and its term   section 5.3). A mutant that reads for every group, or that
+for a head move other than one step       drops the term for other head moves, only adds or keeps reads
                                           whose words are never used, or covers a move that the head
-                                          never makes out of reset. Such mutants change power alone. The
-                                          review of the power change compared the old and new tops at
-                                          every port over about seven million cycles (design review,
-                                          rows P2 and P5), and the stops, overflow and flush runs pass
-                                          with the mutants.
+                                          never makes out of reset. An extra read reaches an entry only
+                                          for a group whose status is not kind 10, whose code comes from
+                                          the status and whose address is not loaded, or for a group
+                                          that turns to kind 10 in the edge of its entry, whose landing
+                                          record is forwarded over the macro word. Such mutants change
+                                          power alone. The review of the power change compared the old
+                                          and new tops at every port over about seven million cycles
+                                          (design review, rows P2 and P5), and all twelve runs pass with
+                                          the two mutants applied to every slice. The mutants that drop
+                                          the read are caught by the flush run (section 7).
 last-group term of the retire permission  When the last group retires and none is accepted in that
                                           cycle, the window entry that the next decision reads belongs
                                           to an index not allocated, since a group accepted later
@@ -419,6 +446,39 @@ last-group term of the retire permission  When the last group retires and none i
 7 Not covered
 =============
 
+The case of a load-store record that is already in the fault macro when
+its group enters the window is made by the flush run's last phase. The
+model counts a case when the drain queue wrote the record into the macro
+at least one edge before the entry, and the group then split at that
+slot. Each run prints the counts by slot, record port (0 to 2, beside
+completion ports 9 to 11), offset (edges from the write to the entry,
+``8+`` for 8 or more) and flushed word, for example ``ENTRY slot 3 port 1
+offset 4 flush 0 cases 5``, then the indices reached by slot and a total.
+The counts of the flush run in the simulator (``make bench`` and ``make
+bench-groups``) are given below.
+
+============= ======= ======= ======= ======= ======= ======= ======= ======= =================
+``GROUPS``    slot 0  slot 1  slot 2  slot 3  slot 4  slot 5  slot 6  slot 7  indices per slot
+============= ======= ======= ======= ======= ======= ======= ======= ======= =================
+120           123     124     122     124     122     122     123     126     120 of 120
+96            98      101     97      99      99      98      100     99      96 of 96
+48            98      99      97      97      97      97      100     99      48 of 48, twice
+============= ======= ======= ======= ======= ======= ======= ======= ======= =================
+
+Every slot has a case of every record port, offset 1 to 4 and flushed
+word at each group count, three to eight of each at 120 groups. Offset 1
+is a write at the edge of the read itself, the last one that the read
+sees. An offset of 0 is taken from the drain queue, not from the macro,
+and is made by the flush and overflow runs' queue cases. The other runs
+make a few such cases by chance (overflow 17 at 120 groups, the random,
+reset and stops runs 0 to 5). The causes of the phase's records are
+never zero and never repeat within 255 records, because a skipped read
+leaves the last word read, or zero, on the macro outputs, and the
+redirect shows only the cause. With random causes, a read enable cut at
+one index of slice 5 was missed at 3 of the 120 indices.
+
+The items below are not covered.
+
 * Decoders that act per group index and per port in one slice's slot
   status, at the top, where each mutant sits in one slice. Only the full
   product of slot, index and port (8 x 120 x 9 execution ports, 8 x 120
@@ -429,16 +489,17 @@ last-group term of the retire permission  When the last group retires and none i
   every pair of index and slot for a load-store stop and a late slot, a
   refetch or fault outside the window once on every index, and a drop
   in the edge of an older execution fault on every pair of slot and
-  record port and once on every index.
-* A load-store record that is already in the fault macro when its
-  group enters the window. The mutants of release 1.1 that drop that
-  read (the kind test of the entering group and its group decode, in
-  slices 3, 5 and 6) survive every run, so the testbench does not make
-  this case in those slots, and it was not measured in the others.
-  Release 1.0 read the macro at every step, so the same gap was there
-  unseen. The review of the power change made the case with its own
-  comparison runs, 46 to 5,378 times a run (design review, row P2). The
-  testbench is locked for release 1.1, so the gap stays listed.
+  record port and once on every index. Bit 3 of slice 4's execution
+  cause, cut for one pair of index and port at a time, failed the stops
+  run for 2 of 24 sampled pairs, those whose index and port lead the
+  sweep to slot 4 with that bit set.
+* A flush that meets a kept record of a surviving group on its way to
+  the fault macro. A split empties the ROB, the last records of flushed
+  groups leave the drain queue by D+7, and the next group is accepted at
+  D+8 (specification sections 5.4 and 6.3), so no such case exists. The
+  flush run makes the nearest one instead, in which the fault word still
+  holds a flushed group's record when the new record is written into it
+  (``flush 1`` below).
 * The 32-bit wrap of ``RETIRED`` and ``FLUSHES``.
 * Every throttle value; the runs use 0 to 17, a random upper byte on
   writes, and 255 for two groups.

@@ -1955,7 +1955,10 @@ module rob_tb;
     return 0;
   endfunction
 
+  // Below 96 groups each slot takes every index twice, so that every
+  // combination still has several cases.
   task automatic entry_sweep();
+    int per_slot;
     int total;
     int head;
     int extra;
@@ -1970,23 +1973,27 @@ module rob_tb;
     $display("INFO entry sweep from cycle %0d", cycle);
     foreach (entry_taken[s, g])
       entry_taken[s][g] = 0;
-    total = SLOTS * GROUPS;
-    head  = model.head;
-    extra = entry_extra(0, head);
+    per_slot = GROUPS * ((96 + GROUPS - 1) / GROUPS);
+    total    = SLOTS * per_slot;
+    head     = model.head;
+    extra    = entry_extra(0, head);
     for (int k = 0; k < total; k++) begin
       target = wrap(head + 3 + extra);
-      entry_taken[k / GROUPS][target] = 1;
-      rest       = k % GROUPS;
+      entry_taken[k / per_slot][target] = 1;
+      rest       = k % per_slot;
       plant_gap  = 0;
       next_slot  = 0;
       next_extra = 0;
       if (k + 1 < total) begin
-        next_slot  = (k + 1) / GROUPS;
+        next_slot = (k + 1) / per_slot;
+        if ((k + 1) % GROUPS == 0)
+          for (int g = 0; g < GROUPS; g++)
+            entry_taken[next_slot][g] = 0;
         next_extra = entry_extra(next_slot, wrap(target + 1));
-        if ((((k + 1) % GROUPS) / 12) % 2 == 1)
+        if ((((k + 1) % per_slot) / 12) % 2 == 1)
           plant_gap = 4 + next_extra;
       end
-      entry_case(k / GROUPS, rest % LSF_PORTS, 1 + (rest / LSF_PORTS) % 4, extra, plant_gap, next_slot);
+      entry_case(k / per_slot, rest % LSF_PORTS, 1 + (rest / LSF_PORTS) % 4, extra, plant_gap, next_slot);
       head  = wrap(target + 1);
       extra = next_extra;
     end
