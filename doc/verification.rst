@@ -280,9 +280,10 @@ The execution faults outside the window take about 18,400 of the stops
 run's cycles. All twelve also pass in the event-driven simulator in four
 states (``make bench``), and at 48 and 96 groups (``make
 bench-groups``). The sign-off's gate simulation has not been run with
-the cases of run 44 or with the window-entry phase. With the bench before them it passed at both levels
-on the synthesized and the final netlists, from three random starts and
-from all ones (24 of 24 items each).
+the cases of run 44 or with the window-entry phase. With the bench
+before them it passed at both levels on the synthesized and the final
+netlists, from three random starts and from all ones (24 of 24 items
+each).
 
 The mutant figures of the fixed draw are given below, each from the
 mutant check alone (``signoff run signoff/NAME.toml --only mutants --out
@@ -492,7 +493,7 @@ The items below are not covered.
   record port and once on every index. Bit 3 of slice 4's execution
   cause, cut for one pair of index and port at a time, failed the stops
   run for 2 of 24 sampled pairs, those whose index and port lead the
-  sweep to slot 4 with that bit set.
+  sweep to slot 4 with that bit set, and no run failed for the other 22.
 * A flush that meets a kept record of a surviving group on its way to
   the fault macro. A split empties the ROB, the last records of flushed
   groups leave the drain queue by D+7, and the next group is accepted at
