@@ -29,8 +29,7 @@ log=${out%.il}.log
 # The design's own assertions are removed, so that only the miter's
 # output comparison is proved. Undefined constants of unassigned branches
 # become zero in both copies alike, and so do the power-up values of
-# registers and macro words. A mutant's free index is a net without
-# a driver, and becomes one constant that the solver chooses.
+# registers and macro words.
 TMPDIR=/tmp yosys -q -l "$log" -p "
 read_slang $files tb/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv --top $top
 hierarchy -top $top
@@ -39,9 +38,9 @@ flatten
 chformal -remove
 memory_collect
 setundef -zero -init -params
-setundef -undriven -anyconst
 opt_clean
 rename $top $name
 stat
 write_rtlil $out
 "
+
