@@ -476,8 +476,8 @@ runs/eco/%.txt: build/eco/%/changes.rpt
 FORMAL_DIR     ?= build/formal
 FORMAL_GROUPS  ?= 8
 FORMAL_FRAMES  ?= 80
-FORMAL_SECONDS ?= 420
-FORMAL_PROVE_SECONDS ?= 150
+FORMAL_SECONDS ?= 240
+FORMAL_PROVE_SECONDS ?= 45
 
 FORMAL_RESET_JOBS := window_out_live_reset window_output_gate_one
 FORMAL_JOBS := caught_window_flush_term \
