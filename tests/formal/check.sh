@@ -83,7 +83,11 @@ elif grep -q "No output asserted in $frames frames" "$job/bmc.log"; then
   bmc="no counterexample in $frames frames"
 else
   last=$(grep -o 'No output asserted in [0-9]* frames' "$job/bmc.log" | tail -1 || true)
-  bmc="undecided (${last:-no frame finished})"
+  if [ -n "$last" ]; then
+    bmc="proof bounded at $(echo "$last" | grep -o '[0-9]*') frames (time limit before $frames)"
+  else
+    bmc="undecided (no frame finished)"
+  fi
 fi
 
 {
