@@ -370,9 +370,9 @@ below rests on a rule of the interface ("ROB-G96 reorder buffer:
 interface") or the specification ("ROB-G96 packed-group reorder buffer:
 specification") and on a timing window. The runs named in the table
 try each argument at its window's edge, and they pass with the mutants
-of this logic. These are arguments tried by simulation, not proofs: no
-formal proof of them was run (run 44), so the mutants stay listed as
-survivors.
+of this logic. The arguments were also checked formally at the ports of
+``rob_slice`` (run 61, below), and none of them is proved: the bounds
+stop short of their windows, so the mutants stay listed as survivors.
 
 ========================================= ============================================================
 logic                                     reason
@@ -431,9 +431,9 @@ for a head move other than one step       drops the term for other head moves, o
                                           the status and whose address is not loaded, or for a group
                                           that turns to kind 10 in the edge of its entry, whose landing
                                           record is forwarded over the macro word. Such mutants change
-                                          power alone. The review of the power change compared the old
-                                          and new tops at every port over about seven million cycles
-                                          (design review, rows P2 and P5), and all twelve runs pass with
+                                          power alone. The comparison with release 1.0 shows no
+                                          difference at any port over 40.5 million cycles (run 58,
+                                          design review, rows P2 and P5), and all twelve runs pass with
                                           the two mutants applied to every slice. The mutants that drop
                                           the read are caught by the flush run (section 7).
 last-group term of the retire permission  When the last group retires and none is accepted in that
@@ -443,6 +443,56 @@ last-group term of the retire permission  When the last group retires and none i
                                           section 4.2). It is invalid in every slice, so the decision
                                           retires nothing with or without the term.
 ========================================= ============================================================
+
+The survivors of run 55 in this logic were also checked formally at the
+ports of ``rob_slice`` (``make formal``). A miter compares the slice
+with one mutant on the same inputs from a common reset, with every
+output compared in every cycle, and the inputs from the top follow the
+rules of the specification as assumptions. Every job runs at
+``GROUPS`` = 8, with the mutant on one fixed index, from registers and
+macro words at zero. A bounded result covers cycles 0 to 14 (31 frames,
+two a cycle). Allocation reaches the slice from cycle 8 and the first
+flush falls in cycle 12, so no bound reaches the windows that the
+arguments use, and none of the unbounded attempts succeeded. The
+results are given below (run 61). A check of the same miter on a mutant
+that the testbench catches gives a counterexample at cycle 13.
+
+========================== ================ =================================================== =========
+job                        draw in run 55   result                                              solver s
+========================== ================ =================================================== =========
+caught_window_flush_term   slice 2 (caught) counterexample, cycle 13                            84 + 28
+drain_kill_mask_one        slice 1          bounded, 15 cycles (31 frames); unbounded undecided 106 + 262
+drain_kill_mask_zero       slice 22         bounded, 15 cycles (31 frames); unbounded undecided 105 + 263
+drain_kill_match_zero      slice 7          bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
+drain_kill_match_one       slice 19         bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
+drain_kill_or_inverted     slice 18, top 20 bounded, 15 cycles (31 frames); unbounded undecided 105 + 267
+drain_land_or_inverted     top 24           bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
+drain_kill_and_inverted    top 26           bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
+drain_land_constant        slice 9          bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
+drain_land_retire_one      slice 8, 28      bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
+window_flush_or_inverted   top 13           counterexample, cycle 13                            105 + 35
+status_drop_match_one      top 92, 99       bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
+status_drop_match_inverted top 106          bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
+status_drop_and_zero       top 104          bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
+status_drop_or_zero        slice 102        bounded, 15 cycles (31 frames); unbounded undecided 105 + 270
+status_valid_one           top 97           bounded, 15 cycles (31 frames); unbounded undecided 105 + 269
+status_ahead_one           slice 100        bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
+slice_read_enable_inverted top 3            bounded, 17 cycles (35 frames); unbounded undecided 105 + 263
+window_output_gate_one     slice 98         counterexample, cycle 10                            105 + 26
+window_out_live_reset      slice 105        counterexample, cycle 10                            28 + 22
+pointers_last_group        top 7            not run (needs ``rob`` with its slices), undecided
+========================== ================ =================================================== =========
+
+Three survivors give counterexamples at the slice's ports that follow
+every input rule: the window flush clear (a flushed group stays valid
+in one entry), the output gate enable (the output registers load without
+a retire) and the lost reset of ``out_live`` (the live bit of an entry is
+loaded during a reset in mid-traffic). At ``rob`` each is hidden by the
+argument above, the other seven slices' valid bits or the top's
+registered retire, but no check at that level has been run. The
+pointers' last-group term needs ``rob`` with its eight slices, because
+its effect leaves ``rob_pointers`` on ``empties``, and it was not run.
+Every mutant of this section stays a survivor.
 
 7 Not covered
 =============
