@@ -2,19 +2,19 @@ name,figure,value
 rob,bench_completion_to_commit_cycles,5
 rob,bench_fault_to_redirect_cycles,5
 rob,bench_retired_groups_per_kcycle,1000
-rob,cell_area_um2,2022.13
+rob,cell_area_um2,1885.15
 rob,core_area_um2,96639.5
 rob,die_area_um2,96648
 rob,excepted_endpoints,320
 rob,exceptions,14
-rob,hold_slack_ns,0.00968
+rob,hold_slack_ns,0.009828
 rob,max_delays_ns,15.952
 rob,period_ns,0.952
-rob,power_mw,189.149
-rob,setup_slack_ns,0.028777
+rob,power_mw,187.289
+rob,setup_slack_ns,0.049402
 rob,synth_cells,4837
 rob,timed_endpoints,16470
-rob,wire_length_um,621915
+rob,wire_length_um,614477
 rob_eco,bench_completion_to_commit_cycles,5
 rob_eco,bench_fault_to_redirect_cycles,5
 rob_eco,bench_retired_groups_per_kcycle,1000
