@@ -127,22 +127,23 @@ budget also delays the data for hold. Where no candidate is enough, the
 cell keeps the quickest and the next cell of the chain is tried. Every
 candidate is as wide as the cell or narrower, so the cell keeps its
 place and a gap is closed by fill. The cells chosen on the base of
-release 1.1 (runs 54 and 55) are given below.
+release 1.2 (runs 57 and 59) are given below.
 
 ================= ========== ======================== ======= =======
 port              cell       size after               setup   hold
 ================= ========== ======================== ======= =======
-``cmp_data[172]`` input13144 ``HB4xp67_ASAP7_75t_SL`` 45.4 ps 22.6 ps
-``cmp_data[190]`` input13156 ``HB4xp67_ASAP7_75t_SL`` 14.5 ps 28.1 ps
-``cmp_data[208]`` input13169 ``HB4xp67_ASAP7_75t_SL`` 29.9 ps 18.3 ps
-``cmp_valid[9]``  input13269 ``HB4xp67_ASAP7_75t_SL`` 18.4 ps 29.5 ps
-``cmp_valid[10]`` input13259 ``HB4xp67_ASAP7_75t_SL`` 12.2 ps 32.8 ps
-``cmp_valid[11]`` input13260 ``HB4xp67_ASAP7_75t_SL`` 18.1 ps 24.1 ps
+``cmp_data[172]`` input14377 ``HB4xp67_ASAP7_75t_SL`` 52.8 ps 13.3 ps
+``cmp_data[190]`` input14391 ``HB4xp67_ASAP7_75t_SL`` 49.3 ps 14.7 ps
+``cmp_data[208]`` input14405 ``HB4xp67_ASAP7_75t_SL`` 17.4 ps 12.9 ps
+``cmp_valid[9]``  input14502 ``HB4xp67_ASAP7_75t_SL`` 40.4 ps 41.3 ps
+``cmp_valid[10]`` input14492 ``HB4xp67_ASAP7_75t_SL`` 48.1 ps 52.3 ps
+``cmp_valid[11]`` input14493 ``HB3xp67_ASAP7_75t_SL`` 12.1 ps 45.8 ps
 ================= ========== ======================== ======= =======
 
 Each base cell was ``HB4xp67_ASAP7_75t_R``. Setup is the worst path from
-the port at SS, and hold the least of SS and FF. In release 1.0 (run
-48) the ECO changed five cells of the same ports but ``cmp_valid[9]``.
+the port at SS, and hold the least of SS and FF. Release 1.1 resized the
+same six cells, all to ``HB4xp67_ASAP7_75t_SL``, and release 1.0 (run
+48) five of them, all but ``cmp_valid[9]``.
 
 4 Instance budget
 =================
@@ -155,24 +156,24 @@ cells, the well taps, the tie cells and the hard instances (the eight
 slices at the top, the two register files in the slice). The budget of
 each level is 2% of that count, rounded down, and the goal
 ``eco_changed_cells`` of each ECO configuration carries the same number.
-The figures of release 1.1 (runs 54 and 55) and of release 1.0 (run
-48) are given below.
+The figures of release 1.2 (runs 57 and 59), release 1.1 (runs 54
+and 55) and release 1.0 (run 48) are given below.
 
-================================= ============ ============ ============ ============
-figure                            top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
-================================= ============ ============ ============ ============
-instances of the base (no fill)   20,708       23,681       21,676       23,700
-2% of them                        414          473          433          474
-cells added                       0            0            0            0
-cells resized                     6            0            5            0
-cells moved                       0            0            0            0
-cells removed                     0            0            0            0
-fill cells added                  0            0            6            0
-ports moved                       190          0            190          0
-clock tree cells changed          0 of 156     0 of 244     0 of 164     0 of 265
-flops moved or added              0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
-nets routed again                 202          0            200          0
-================================= ============ ============ ============ ============
+================================= ============ ============ ============ ============ ============ ============
+figure                            top, 1.2     slice, 1.2   top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
+================================= ============ ============ ============ ============ ============ ============
+instances of the base (no fill)   19,332       24,118       20,708       23,681       21,676       23,700
+2% of them                        386          482          414          473          433          474
+cells added                       0            0            0            0            0            0
+cells resized                     6            0            6            0            5            0
+cells moved                       0            0            0            0            0            0
+cells removed                     0            0            0            0            0            0
+fill cells added                  1            0            0            0            6            0
+ports moved                       190          0            190          0            190          0
+clock tree cells changed          0 of 154     0 of 240     0 of 156     0 of 244     0 of 164     0 of 265
+flops moved or added              0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
+nets routed again                 202          0            202          0            200          0
+================================= ============ ============ ============ ============ ============ ============
 
 5 Procedure
 ===========
