@@ -279,11 +279,10 @@ took 11.5 s of a limit of 32 s a run.
 The execution faults outside the window take about 18,400 of the stops
 run's cycles. All twelve also pass in the event-driven simulator in four
 states (``make bench``), and at 48 and 96 groups (``make
-bench-groups``). The sign-off's gate simulation has not been run with
-the cases of run 44 or with the window-entry phase. With the bench
-before them it passed at both levels on the synthesized and the final
-netlists, from three random starts and from all ones (24 of 24 items
-each).
+bench-groups``). The sign-off's gate simulation passed with the
+window-entry phase at both levels and both revisions on the synthesized
+and the final netlists, from three random starts and from all ones (24
+of 24 items each, run 59).
 
 The mutant figures of the fixed draw are given below, each from the
 mutant check alone (``signoff run signoff/NAME.toml --only mutants --out
@@ -296,16 +295,30 @@ rob_slice before run 44    66.7%          85%            ``mut_slice_before``
 rob_slice run 44           73.3%          85%            ``mut_slice_2``
 rob       before run 44    76.7%          65%            ``mut_top_before``
 rob       run 44           80.0%          70%            ``mut_top_2``
+rob_slice release 1.1      73.3%          80%            run 55
+rob       release 1.1      73.3%          55%            run 55
+rob_slice window-entry     73.3%          80%            run 59
+rob       window-entry     73.3%          70%            run 59
 limit                      85%            70%
 ========= ================ ============== ============== ======================
 
+Release 1.1 changed the draw, because its RTL changed. The rows of runs
+55 and 59 come from the whole runs, with the same draw. In run 59 the
+window-entry phase catches the three control survivors of release 1.1
+in the fault read (slices 3, 5 and 6). As in run 55, one control
+mutant of the top is replaced as proved equivalent. Of the eight survivors in all logic at
+the slice, all lie in the drain queue logic of section 6, and of its
+four in control logic, every one lies in section 6. Of the top's eight
+survivors in all logic, six lie in section 6, one is an address gate's
+scan enable that only adds loads, and one is a per-index decoder of
+section 7. Its six survivors in control logic lie in section 6.
+
 At the slice every mutant is in all eight instances, so a case on one
-slot reaches it. At the top each mutant sits in one instance. Of the
-eight slice survivors in all logic and three in control logic, every one
-lies in the logic of section 6. Of the top's six survivors in all logic,
-five lie in section 6 and one is a per-index decoder of section 7. Of
-its six survivors in control logic, three lie in section 6 and three
-are per-index decoders of section 7. The scoreboard was seen to fail
+slot reaches it. At the top each mutant sits in one instance. Before
+release 1.1, of the eight slice survivors in all logic and three in
+control logic, every one lay in the logic of section 6, and of the
+top's six in all logic five lay in section 6 and one was a per-index
+decoder of section 7. The scoreboard was seen to fail
 once on a planted bad expectation (one mapping bit of one commit
 inverted in a copy of the model): the workload run reported the mismatch
 and ended with ``BENCH FAIL``.

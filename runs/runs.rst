@@ -49,6 +49,8 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 55 make signoff, release 1.1    sign-off     28.8   0        9.7    -        0   2,022
 56 release runs of run 55       sign-off     28.8   0        9.7    -        0   2,022
 57 LVT-first repair, top lead   final        43.7   0        10.6   -        0   2,003
+59 make signoff, release 1.2    sign-off     49.4   0        9.8    -        0   1,885
+60 release runs of run 59       sign-off     49.4   0        9.8    -        0   1,885
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -74,6 +76,9 @@ that run (written by make excerpts with scripts/power_profile.py).
 Row 57 is the layout's own final report of the top. Run 58 compared
 the RTL with the RTL of releases 1.0 and 1.1 in simulation and has no
 row, because it built no layout.
+Rows 59 and 60 give sign-off's figures of the base top, whose file
+runs/signoff.csv now holds the figures of run 59. Run 61 checked
+mutants formally and has no row.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
