@@ -199,25 +199,28 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The top's
 supply pins are its M9 straps, fed at the feed points of the floorplan
 document, section 3.5. Each slice has its supply pins on M6, joined to
 the top's mesh through M7. The power at the testbench's workload and
-the static drop at the typical corner (0.7 V) of both releases are
-given below, from run 55 (release 1.1, commit c654376) and run 50
-(release 1.0, commit 240d4d2). Every figure that includes the register
-files rests on their typical-only model and is an estimate.
+the static drop at the typical corner (0.7 V) of the releases are
+given below, from run 59 (release 1.2, commit 1233317), run 55 (release
+1.1, commit c654376) and run 50 (release 1.0, commit 240d4d2). Every
+figure that includes the register files rests on their typical-only
+model and is an estimate.
 
-===================== ============ ============ ============= =============
-level                 power 1.1    power 1.0    drop 1.1      drop 1.0
-                      (mW)         (mW)         VDD, VSS      VDD, VSS
-===================== ============ ============ ============= =============
-``rob_slice``         22.05        24.81        0.93%, 0.93%  0.93%, 0.93%
-``rob`` (whole block) 189.15       211.92       1.76%, 1.37%  1.98%, 1.54%
-===================== ============ ============ ============= =============
+===================== ========= ========= ========= ============= =============
+level                 power 1.2 power 1.1 power 1.0 drop 1.2      drop 1.0
+                      (mW)      (mW)      (mW)      VDD, VSS      VDD, VSS
+===================== ========= ========= ========= ============= =============
+``rob_slice``         22.00     22.05     24.81     0.93%, 0.93%  0.93%, 0.93%
+``rob`` (whole block) 187.29    189.15    211.92    1.76%, 1.37%  1.98%, 1.54%
+===================== ========= ========= ========= ============= =============
 
-Of the slice's 22.05 mW, 5.4 mW is its two register files and 12.0 mW
-the 6 mW a macro that sign-off adds for each of them. The top's own
-cells take 12.7 mW. Release 1.1 reads the fault register file only for
-a group of kind 10 (specification section 11.1). The static IR-drop
-limit of 3% a rail is shared as 1% in the slice and 2% in the top
-(floorplan document, section 3.5).
+The drop of release 1.1 is that of release 1.2. Of the slice's 22.00 mW,
+5.4 mW is its two register files and 12.0 mW the 6 mW a macro that
+sign-off adds for each of them. The top's own cells take 11.3 mW.
+Release 1.1 reads the fault register file only for a group of kind 10
+(specification section 11.1), and release 1.2 has fewer and slower
+cells after the LVT-first repair (run 57). The static IR-drop limit of
+3% a rail is shared as 1% in the slice and 2% in the top (floorplan
+document, section 3.5).
 
 The top's 2% holds only with the supply ideal at the feed points, so
 the parent grid must provide the following.
@@ -227,12 +230,12 @@ the parent grid must provide the following.
   rail, each a 16 um landing that covers three straps of its rail.
   Fewer points, or points moved off the positions' columns, void the
   figures above.
-* It carries 270 mA a rail at the workload (189.15 mW at 0.7 V), 303 mA
-  in release 1.0. Each slice position draws 31.5 mA through its five
+* It carries 268 mA a rail at the workload (187.29 mW at 0.7 V), 303 mA
+  in release 1.0. Each slice position draws 31.4 mA through its five
   points of a rail (6.3 mA a point on average), and the top logic's
-  position 18.2 mA (3.6 mA a point). These shares follow from the
+  position 16.1 mA (3.2 mA a point). These shares follow from the
   loads, not from the solver, which reports a largest branch current of
-  11.2 mA on VDD and 8.8 mA on VSS inside the block.
+  11.2 mA on VDD and 8.7 mA on VSS inside the block.
 * Its own drop to the feed points is outside the block's 3% and must
   be budgeted at chip level, since the block's two levels use the whole
   3%.
