@@ -751,7 +751,11 @@ output that uses them.
   landing record (section 5.3).
 
 Behaviour at the ports is unchanged, and the testbench and reference
-model of release 1.0, which stay as they were, judge that. The change
+model of release 1.0 judged that for release 1.1. Release 1.2 leaves
+the RTL as it is and adds a phase to the testbench that reads a record
+from the macro as its group enters the window, on every index of every
+slot, which the read enable now depends on (verification document,
+sections 3 and 7). The change
 was worked through concrete cases by a review that had no part in it
 ("ROB-G96 reorder buffer: design review", section 1, rows P1 to P9).
 The interface ECO is run again on the new base, and its proofs and

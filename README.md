@@ -136,7 +136,7 @@ of release 1.2 are given below.
 | configuration | whole run, run 59 | release run, run 60 |
 |---|---|---|
 | `rob_slice` | OPEN: 27 passed, mutants open | FAIL: 28 passed, mutants failed |
-| `rob` | FAIL: 27 passed, mutants failed (the stale control row), levels open | {R_ROB} |
+| `rob` | FAIL: 27 passed, mutants failed (the stale control row), levels open | FAIL: 28 passed, mutants and levels failed |
 | `rob_slice_eco` | OPEN: 28 passed, mutants open | FAIL: 29 passed, mutants failed |
 | `rob_eco` | FAIL: 28 passed, mutants failed (the stale control row), levels open | {R_ROB_ECO} |
 
@@ -222,12 +222,13 @@ folder `build/` may be a link to a cache folder.
   pass a whole run.
 - The whole runs of the tops in run 59 fail on the pending row of the
   control share, which had nothing left under it at commit 1233317 and
-  was removed in commit bc3d612. The release runs of run 60 ran from
-  commits without it.
+  was removed in commit bc3d612. The tops' release runs of run 60 ran
+  from commits without it.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
   the ECO configuration's 50% entries, so its `sdc` check passes on the
-  base's constraints (runs 47, 50, 55 and 59). The project's check
+  base's constraints (runs 47, 50 and 55; not tried again in this
+  release). The project's check
   `port_budget` holds the ECO revision's constraints to 50% in its
   place.
 - Sign-off limit (pending row `eco_frozen_start`): sign-off's layout
