@@ -138,7 +138,7 @@ of release 1.2 are given below.
 | `rob_slice` | OPEN: 27 passed, mutants open | FAIL: 28 passed, mutants failed |
 | `rob` | FAIL: 27 passed, mutants failed (the stale control row), levels open | FAIL: 28 passed, mutants and levels failed |
 | `rob_slice_eco` | OPEN: 28 passed, mutants open | FAIL: 29 passed, mutants failed |
-| `rob_eco` | FAIL: 28 passed, mutants failed (the stale control row), levels open | {R_ROB_ECO} |
+| `rob_eco` | FAIL: 28 passed, mutants failed (the stale control row), levels open | FAIL: 29 passed, mutants and levels failed |
 
 The whole runs of the tops fail on one item of the mutant check alone.
 The pending row of the control share, which the window-entry phase
