@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

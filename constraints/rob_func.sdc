@@ -8,7 +8,7 @@
 # ============================================================================
 
 set core_clock  core_clk
-set core_period 952
+set core_period 909
 set reg_clock   reg_clk
 set reg_period  5000
 

@@ -8,7 +8,7 @@
 # ============================================================================
 
 set clock  core_clk
-set period 952
+set period 909
 
 create_clock -name $clock -period $period [get_ports clk]
 

@@ -12,7 +12,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952}
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

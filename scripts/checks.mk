@@ -318,13 +318,14 @@ check-floorplan-eco-bad: $(TOP_DIR)/final.def $(ECO_SLICE)/rob_slice.lef
 # 50% in their place. The base's constraints are its bad input.
 ECO_BUDGET_RULES := 'input:cmp_*:0.5' 'output:commit_*:0.5'
 ECO_BUDGET_SDC   ?= build/handoff/eco/rob/rob_func.sdc
+ECO_BUDGET_PERIOD := $(call json,design.json,str(round(d["clocks"][0]["period_ns"] * 1000)))
 eco_budget_log    = $(CHECK_DIR)/eco_budgets/$(CHECK_LABEL).log
 
 .PHONY: check-eco-budgets check-eco-budgets-bad
 
 check-eco-budgets: $(ECO_BUDGET_SDC)
 	$(call check_run,port_budget eco,$(eco_budget_log),\
-	  $(PYTHON) scripts/port_budgets.py $(ECO_BUDGET_SDC) 952 $(ECO_BUDGET_RULES) > $(eco_budget_log) 2>&1)
+	  $(PYTHON) scripts/port_budgets.py $(ECO_BUDGET_SDC) $(ECO_BUDGET_PERIOD) $(ECO_BUDGET_RULES) > $(eco_budget_log) 2>&1)
 
 check-eco-budgets-bad: build/handoff/base/rob/rob_func.sdc
 	$(call expect_failure,port_budget,check-eco-budgets CHECK_LABEL=base ECO_BUDGET_SDC=$<,FAIL port_budget input cmp_)

@@ -13,7 +13,7 @@ module clock_gate_tb;
 
   // Inputs change in both clock phases, but never within GUARD of a rising
   // edge, where the cell's setup and hold make the outcome open.
-  localparam int PERIOD = 952;
+  localparam int PERIOD = 909;
   localparam int HALF   = PERIOD / 2;
   localparam int GUARD  = 20;
   localparam int CYCLES = 2000;

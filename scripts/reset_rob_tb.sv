@@ -13,7 +13,7 @@ module reset_rob_tb;
   // Settings
   // ==========================================================================
 
-  localparam int CORE_PERIOD       = 952;
+  localparam int CORE_PERIOD       = 909;
   localparam int REG_PERIOD        = 5000;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES  = 8;

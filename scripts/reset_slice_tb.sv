@@ -15,7 +15,7 @@ module reset_slice_tb;
 
   // The slice sees the core reset through the top's pipeline, which
   // delays it but keeps its length.
-  localparam int PERIOD       = 952;
+  localparam int PERIOD       = 909;
   localparam int RESET_CYCLES = 32;
   localparam int RUN_CYCLES   = 200;
 

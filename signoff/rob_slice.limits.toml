@@ -9,7 +9,7 @@ cells = 37000
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

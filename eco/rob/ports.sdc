@@ -8,7 +8,7 @@
 # are given here.
 
 set core_clock  core_clk
-set core_period 952
+set core_period 909
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival $core_clock]
