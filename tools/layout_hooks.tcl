@@ -5,8 +5,18 @@
 
 # The tree builder of laypnr spends skew on data paths unless it is bound,
 # so the slice's skew budget becomes its -max_skew.
-proc tree_skew_options {max_skew} {
-  return [list -max_skew $max_skew]
+proc tree_skew_options {max_skew {useful_skew 0}} {
+  set options [list -max_skew $max_skew]
+  if {$useful_skew > 0} {
+    lappend options -useful_skew $useful_skew
+  }
+  return $options
+}
+
+# The session's effort of laypnr's placement, repair and routing. High
+# adds rounds to setup repair and places again around new logic.
+proc layout_effort {effort} {
+  set_effort $effort
 }
 
 # laypnr buffers wires that run over hardened blocks against their
