@@ -9,8 +9,11 @@
 
 # Options that only some layout tools take. A tool's hook file, named by
 # FLOW_HOOKS, replaces these procs.
-proc tree_skew_options {max_skew} {
+proc tree_skew_options {max_skew {useful_skew 0}} {
   return {}
+}
+
+proc layout_effort {effort} {
 }
 
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
@@ -21,12 +24,22 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 # Stages
 # ============================================================================
 
+# Reads the stage's constraints, with the repair budgets on top where the
+# level's settings name them.
+proc read_flow_sdc {} {
+  global sdc repair_sdc
+  read_sdc $sdc
+  if {[info exists repair_sdc]} {
+    read_sdc $repair_sdc
+  }
+}
+
 # Reads the kit and the previous stage's database and constraints.
 proc open_stage {previous corners} {
-  global flow_dir sdc block_lefs block_libs
+  global flow_dir block_lefs block_libs
   read_kit $corners $block_lefs $block_libs
   read_db [file join $flow_dir $previous.odb]
-  read_sdc $sdc
+  read_flow_sdc
   set_kit_rc
 }
 
@@ -137,4 +150,51 @@ proc port_buffers {} {
     }
   }
   return $buffers
+}
+
+# A port's own net stays as buffer_ports left it. At high effort repair
+# otherwise moves loads of the buffer onto the port net, and the port
+# then meets bare logic.
+proc hold_port_nets {buffers} {
+  foreach name $buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# Timing-driven placement may already have split an input port's loads
+# over several new buffers, and buffer_ports then leaves that port
+# without a buffer of its own. Each such port gets one beside its pin.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+        [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] \
+      -buffer_name port_[string map {[ _ ] _} [$bterm getName]] -net_name port_[string map {[ _ ] _} [$bterm getName]]
+    lappend buffered [$bterm getName]
+  }
+  puts "ports: [llength $buffered] inputs without a buffer of their own get one: $buffered"
 }

@@ -511,7 +511,7 @@ set_dont_touch $branch_cells
 # the wires estimated, so that the reference register is the one at the
 # mean.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
@@ -529,6 +529,36 @@ unset_dont_use $hold_cells
 buffer_ports -inputs -buffer_cell $input_port_cell
 set_dont_use $dont_use
 buffer_ports -outputs
+
+# A clock gate's enable is checked against the gate's own clock, which
+# comes about 150 ps before the registers' mean, so an input that reaches
+# an enable cannot afford a hold delay cell at its pin. Those inputs get
+# a plain buffer, and hold repair delays only their branches to
+# registers. The three fault-record gates of the completion ports are
+# the ones that the late change's 50% budget makes tight.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_enables [get_pins [$inst getName]/ENA]
+  }
+}
+set enable_inputs {}
+foreach object [get_fanin -to $gate_enables -startpoints_only -flat] {
+  set name [get_full_name $object]
+  if {[string first / $name] < 0 && [get_ports -quiet $name] ne "" && $name ni {scan_en}} {
+    lappend enable_inputs $name
+  }
+}
+foreach port [lsort -unique $enable_inputs] {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      replace_cell [get_cells [$inst getName]] $enable_port_cell
+    }
+  }
+}
+puts "cts: [llength [lsort -unique $enable_inputs]] inputs to clock gate enables get $enable_port_cell"
 
 # Repair would take some port buffers out again and leave the port on
 # bare logic.

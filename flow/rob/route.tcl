@@ -20,8 +20,8 @@ skip_noise_repair
 # which is found only with wires estimated, so the constraints are read
 # again once the wires change.
 proc read_constraints {} {
-  global sdc scan_enable
-  read_sdc $sdc
+  global scan_enable
+  read_flow_sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports $scan_enable]
 }

@@ -18,6 +18,11 @@ set sdc      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constrai
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/rob/layout"}]
 set threads  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
+# Setup repair also reads the late change's completion budget of 50% and
+# a margin, because its ECO may move no clock cell or flop (design review
+# V2). Sign-off, the stage's final report and the views keep the 40%.
+set repair_sdc constraints/rob_func_repair.sdc
+
 set slice_dir  build/rob_slice/layout
 set block_lefs [list [file join $slice_dir rob_slice.lef]]
 set block_libs [dict create \
@@ -140,11 +145,12 @@ set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 # Clock tree
 # ============================================================================
 
-# The slice clock pins are reached about 340 to 390 ps after the clock
-# port and the top's registers 580 to 640 ps after it, so that the slice
+# The slice clock pins are reached 355 to 385 ps after the clock port
+# and the top's registers 580 to 640 ps after it, so that the slice
 # registers, the slice's own insertion behind its pins, line up with the
 # top's. The flat maximum must stay 10 ps under its limit of 640 ps after
-# routing. The slice's latest register sits 255 ps behind its pin.
+# routing. The slice's mean insertion is at most 235 ps, so that the
+# latest pin and the slice's latest register stay 20 ps under 640 ps.
 # Routing moved the estimate of the latest arrival by -17 ps at the top's
 # registers and by +10.5 ps at a slice (the first build with trimmed
 # chains, run 045), so the estimate may reach 625 ps at the top's
@@ -167,13 +173,13 @@ set clock_fine_step          16.0
 set clock_trim_tolerance     3.0
 set clock_max_skew           30
 set clock_balance_tolerance  15.0
-set clock_slice_aim          376
+set clock_slice_aim          368
 set clock_top_lead           -12.0
 set clock_flat_limit         640.0
 set clock_flat_margin        10.0
 set clock_route_allowance    {top 5.0 slice 12.0}
 set clock_register_insertion {580 640}
-set clock_slice_insertion    {340 390}
+set clock_slice_insertion    {355 385}
 set slice_leaf_reach         80.0
 set slice_clock_report       build/rob_slice/layout/final.clock.rpt
 
@@ -181,13 +187,15 @@ set slice_clock_report       build/rob_slice/layout/final.clock.rpt
 # above. They are freed for the input port buffers and for hold repair.
 set hold_cell_patterns {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set input_port_cell    HB4xp67_ASAP7_75t_R
+set enable_port_cell   BUFx4f_ASAP7_75t_L
 
 set hold_margin  10
 set setup_margin 10
 
-# SLVT share that the routed top is brought under, against the
-# specification's 28%, and the swaps tried at a time.
-set slvt_aim   25.0
+# SLVT share that the routed top is brought under, well below the
+# specification's 28% so that the late change keeps room, and the swaps
+# tried at a time.
+set slvt_aim   20.0
 set slvt_batch 100
 
 # Some layout tools buffer wires over hardened blocks against their

@@ -22,7 +22,7 @@ unset_case_analysis [get_ports $scan_enable]
 # builder takes them as leaves of gated branches, like the registers there.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[tree_skew_options $clock_max_skew]
+  {*}[tree_skew_options $clock_max_skew $clock_useful_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -34,7 +34,10 @@ global_placement -incremental -density $place_density
 # Every port gets its own buffer beside the pin, so that the top sees one
 # known load and drive at each pin.
 buffer_ports
-set_dont_touch [get_cells [port_buffers]]
+buffer_bare_inputs $port_buffer_cell
+set port_cells [port_buffers]
+set_dont_touch [get_cells $port_cells]
+hold_port_nets $port_cells
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -73,6 +73,8 @@ set sync_pattern  *sync*
 set slew_margin 15
 set cap_margin  15
 
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
 set scan_enable scan_en
 set scan_chains {{0 clk} {1 clk}}
 
@@ -87,15 +89,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew    40
 set clock_skew_limit  50
 set clock_delay_cell  BUFx4f_ASAP7_75t_R
-set clock_insertion   {210 250}
+set clock_insertion   {210 235}
 set clock_aim         225
+
+# The completion and flush inputs end at registers that the tree reaches
+# early, behind the window's and status' clock gates. The tree may spend
+# this much skew on them, within the slice's share of the skew.
+set clock_useful_skew 30
 
 set hold_margin  10
 set setup_margin 10
 
-# SLVT share that the routed slice is brought under, against the
-# specification's 28%, and the swaps tried at a time.
-set slvt_aim   25.0
+# At 909 ps the completion decode closes only with the repair's extra
+# rounds and placement around the new logic.
+layout_effort high
+
+# SLVT share that the routed slice is brought under, well below the
+# specification's 28% so that the late change keeps room, and the swaps
+# tried at a time.
+set slvt_aim   20.0
 set slvt_batch 100
 
 # ============================================================================
