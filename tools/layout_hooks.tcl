@@ -25,3 +25,9 @@ proc layout_effort {effort} {
 proc skip_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Placement and repair price switching power with inputs that move at
+# random, since no test of the slice's ports is at hand in the flow.
+proc power_aware_repair {} {
+  set_power_test -vectorless
+}

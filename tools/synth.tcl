@@ -58,7 +58,15 @@ if {[llength $clock_gates]} {
 # Synthesis
 # ============================================================================
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# A power weight above 0 prices switching and leakage against area. It
+# would also turn enables into clock gates of gatesyn's own, which the
+# RTL keeps behind its wrappers, so that stays off.
+set power_options {}
+if {$::env(SYNTH_POWER) > 0} {
+  set power_options [list -power $::env(SYNTH_POWER)]
+  set_clock_gating -off
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$power_options -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 

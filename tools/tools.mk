@@ -48,7 +48,15 @@ LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 # Synthesis
 # ============================================================================
 
-SYNTH_SETTINGS = effort $(SYNTH_EFFORT)
+# The slice is synthesized with a price on switching power, because at
+# 909 ps the plain build spreads the completion cause over 5,900 gate
+# inputs (5,200 with the price), and its buffers took the slice to
+# 23.0 mW against the goal of 22.8 mW (run 62). The top keeps the plain
+# build.
+SYNTH_POWER_rob_slice := 1
+SYNTH_POWER_rob       := 0
+
+SYNTH_SETTINGS = effort $(SYNTH_EFFORT) power $(SYNTH_POWER_rob_slice) $(SYNTH_POWER_rob)
 
 # $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES)
 define synthesize
@@ -57,7 +65,7 @@ define synthesize
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SOURCES='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SS_LIBS) $(MACRO_LIBS)' \
 	SYNTH_LEFS='$(LEFS)' SYNTH_RC='$(ASAP7_DIR)/setRC.tcl' \
-	SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_POWER='$(SYNTH_POWER_$(1))' \
 	$(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(2)/synth.log
 	tools/summary.sh $(2) $(1) | tee $(2)/summary.txt
 endef
