@@ -282,7 +282,8 @@ compare-fail: compare-sources
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff-design signoff-early
+.PHONY: signoff-design signoff-design-slice signoff-design-top
+.PHONY: signoff-early signoff-early-rob_slice signoff-early-rob
 
 # The early checks read the placed DEF once the layout writes one, and the
 # synthesized netlist before that.
@@ -291,17 +292,27 @@ EARLY_rob       ?= $(SYNTH_DIR_rob)/rob.v
 
 # Mutants are drawn at the top, whose draw covers every module; the
 # slice's own draw runs in its whole sign-off run. Coverage runs from
-# RTL freeze on.
+# RTL freeze on. The top's run holds the mutants, the longest check of
+# CI, so it takes MUTANT_JOBS jobs of its own.
 SIGNOFF_JOBS ?= 4
+MUTANT_JOBS  ?= $(SIGNOFF_JOBS)
 SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
-signoff-design:
-	$(SIGNOFF) signoff/rob_slice.toml --only lock,design,bench,coverage --out build/signoff/design_slice
-	$(SIGNOFF) signoff/rob.toml --only lock,design,bench,coverage,mutants --out build/signoff/design_top
+signoff-design: signoff-design-slice signoff-design-top
 
-signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
-	$(SIGNOFF) signoff/rob_slice.toml --early $(EARLY_rob_slice) --out build/signoff/early_slice
-	$(SIGNOFF) signoff/rob.toml --early $(EARLY_rob) --out build/signoff/early_top
+signoff-design-slice:
+	$(SIGNOFF) signoff/rob_slice.toml --only lock,design,bench,coverage --out build/signoff/design_slice
+
+signoff-design-top:
+	signoff run -j $(MUTANT_JOBS) signoff/rob.toml --only lock,design,bench,coverage,mutants --out build/signoff/design_top
+
+signoff-early: signoff-early-rob_slice signoff-early-rob
+
+signoff-early-rob_slice: $(EARLY_rob_slice)
+	$(SIGNOFF) signoff/rob_slice.toml --early $< --out build/signoff/early_slice
+
+signoff-early-rob: $(EARLY_rob)
+	$(SIGNOFF) signoff/rob.toml --early $< --out build/signoff/early_top
 
 # ============================================================================
 # Routed sign-off groups
@@ -311,18 +322,32 @@ signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
 # timing groups, which fail on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an
 # unrouted net, a router violation or negative slack that signoff/pending
-# does not list.
-ROUTED_GROUPS := placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical
+# does not list. The constraint groups go in a run of their own beside
+# the others, because their audit of each mode takes most of the run's
+# time and, in a shared run, waits for the timing groups.
+ROUTED_LAYOUT_GROUPS     := placement,macros,grid,routing,slack,electrical
+ROUTED_CONSTRAINT_GROUPS := constrained,exceptions,sdc
 
-.PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob
+ROUTED_LAYOUT_RUNS     := signoff-routed-layout-rob_slice signoff-routed-layout-rob
+ROUTED_CONSTRAINT_RUNS := signoff-routed-constraints-rob_slice signoff-routed-constraints-rob
+
+routed_out = build/signoff/routed_$(if $(filter rob_slice,$(1)),slice,top)$(2)
+
+.PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob $(ROUTED_LAYOUT_RUNS) $(ROUTED_CONSTRAINT_RUNS)
 
 signoff-routed: signoff-routed-rob_slice signoff-routed-rob
 
-signoff-routed-rob_slice: build/rob_slice/layout/final.gds
-	$(SIGNOFF) signoff/rob_slice.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_slice
+signoff-routed-rob_slice: signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice
+signoff-routed-rob: signoff-routed-layout-rob signoff-routed-constraints-rob
 
-signoff-routed-rob: build/rob/layout/final.gds
-	$(SIGNOFF) signoff/rob.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_top
+signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice: build/rob_slice/layout/final.gds
+signoff-routed-layout-rob signoff-routed-constraints-rob: build/rob/layout/final.gds
+
+$(ROUTED_LAYOUT_RUNS): signoff-routed-layout-%:
+	$(SIGNOFF) signoff/$*.toml --only $(ROUTED_LAYOUT_GROUPS) --out $(call routed_out,$*)
+
+$(ROUTED_CONSTRAINT_RUNS): signoff-routed-constraints-%:
+	$(SIGNOFF) signoff/$*.toml --only $(ROUTED_CONSTRAINT_GROUPS) --out $(call routed_out,$*,_constraints)
 
 # ============================================================================
 # Own checks on the routed netlists
@@ -330,10 +355,21 @@ signoff-routed-rob: build/rob/layout/final.gds
 
 .PHONY: checks-final
 
-checks-final: $(CELL_MODELS) $(foreach level,$(SLICE_DIR) $(TOP_DIR),$(addprefix $(level)/,final.v final.spef chains.txt))
+FINAL_CHECK_INPUTS := $(CELL_MODELS) $(foreach level,$(SLICE_DIR) $(TOP_DIR),$(addprefix $(level)/,final.v final.spef chains.txt))
+
+checks-final: $(FINAL_CHECK_INPUTS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
 checks-fail: $(CELL_MODELS)
+
+# The same checks one target each, so that CI can run them side by side.
+FINAL_CHECKS := check-clock-gate check-reset check-slvt $(FLAT_TIMING_RUNS) $(FLAT_CLOCK_RUNS) \
+                check-scan-rob_slice check-scan-rob
+
+.PHONY: $(addprefix final-,$(FINAL_CHECKS))
+
+$(addprefix final-,$(FINAL_CHECKS)): final-%: $(FINAL_CHECK_INPUTS)
+	$(CHECK_MAKE) $* CHECK_STAGE=final
 
 # ============================================================================
 # Continuous integration
