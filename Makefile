@@ -377,19 +377,41 @@ $(addprefix final-,$(FINAL_CHECKS)): final-%: $(FINAL_CHECK_INPUTS)
 
 .PHONY: ci ci-targets
 
-# The targets run CI_JOBS at a time, in the order that their files
-# allow, so that the slice's and the top's stages and the checks that
-# need no layout overlap. Each layout run and each sign-off run takes
-# four threads.
+# The targets run CI_JOBS at a time. Each layout stage takes THREADS
+# threads, the top's design run MUTANT_JOBS jobs and every other sign-off
+# run SIGNOFF_JOBS.
 CI_JOBS ?= 3
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-targets
 
-# The layout comes first, since it is the longest chain, and the checks
-# that need no layout fill the other slots.
-ci-targets: synth $(FLOW_CI_TARGETS) signoff-design bench bench-groups equiv signoff-early \
-    signoff-routed equiv-final checks-final checks-fail
+# Make starts the targets in this order as slots free. The top's design
+# run, with the mutants, is the longest job and starts first. The layout
+# chain from synthesis to the routed top comes next, then the top's
+# routed runs at the end of that chain, and the rest after them.
+CI_LAYOUT := synth-rob_slice rob_slice-views synth-rob rob-final rob_slice-final
+CI_ROUTED := signoff-routed-constraints-rob signoff-routed-layout-rob equiv-final-rob \
+             signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice
+CI_CHECKS := signoff-design-slice equiv equiv-final-rob_slice check-floorplan \
+             signoff-early-rob_slice signoff-early-rob $(addprefix final-,$(FINAL_CHECKS)) \
+             $(BENCH_RUNS) bench-groups checks-fail check-floorplan-bad
+
+ci-targets: signoff-design-top $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS) $(FLOW_CI_TARGETS)
+
+# Make gives a free slot to the first ready target that it meets on its
+# way through this list, and a layout stage becomes ready only when the
+# stage before it ends, by which time jobs that were ready earlier may
+# hold every slot. Under CI the short checks therefore wait for the top's
+# routing, and the slice's routed runs go one after the other behind its
+# design run, so that no more jobs wait for a slot than can take one
+# beside the layout.
+ifeq ($(MAKECMDGOALS),ci-targets)
+equiv-final-rob_slice check-floorplan signoff-early-rob_slice signoff-early-rob \
+$(BENCH_RUNS) $(addprefix bench-groups-,$(BENCH_GROUPS)) checks-fail check-floorplan-bad: | $(TOP_DIR)/route.odb
+
+signoff-routed-layout-rob_slice: | signoff-design-slice
+signoff-routed-constraints-rob_slice: | signoff-routed-layout-rob_slice
+endif
 
 # ============================================================================
 # Whole sign-off
