@@ -322,32 +322,20 @@ signoff-early-rob: $(EARLY_rob)
 # timing groups, which fail on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an
 # unrouted net, a router violation or negative slack that signoff/pending
-# does not list. The constraint groups go in a run of their own beside
-# the others, because their audit of each mode takes most of the run's
-# time and, in a shared run, waits for the timing groups.
-ROUTED_LAYOUT_GROUPS     := placement,macros,grid,routing,slack,electrical
-ROUTED_CONSTRAINT_GROUPS := constrained,exceptions,sdc
+# does not list. The groups stay in one run, because the constraint
+# groups time every mode and corner again before their audit when they
+# run alone.
+ROUTED_GROUPS := placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical
 
-ROUTED_LAYOUT_RUNS     := signoff-routed-layout-rob_slice signoff-routed-layout-rob
-ROUTED_CONSTRAINT_RUNS := signoff-routed-constraints-rob_slice signoff-routed-constraints-rob
-
-routed_out = build/signoff/routed_$(if $(filter rob_slice,$(1)),slice,top)$(2)
-
-.PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob $(ROUTED_LAYOUT_RUNS) $(ROUTED_CONSTRAINT_RUNS)
+.PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob
 
 signoff-routed: signoff-routed-rob_slice signoff-routed-rob
 
-signoff-routed-rob_slice: signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice
-signoff-routed-rob: signoff-routed-layout-rob signoff-routed-constraints-rob
+signoff-routed-rob_slice: build/rob_slice/layout/final.gds
+	$(SIGNOFF) signoff/rob_slice.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_slice
 
-signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice: build/rob_slice/layout/final.gds
-signoff-routed-layout-rob signoff-routed-constraints-rob: build/rob/layout/final.gds
-
-$(ROUTED_LAYOUT_RUNS): signoff-routed-layout-%:
-	$(SIGNOFF) signoff/$*.toml --only $(ROUTED_LAYOUT_GROUPS) --out $(call routed_out,$*)
-
-$(ROUTED_CONSTRAINT_RUNS): signoff-routed-constraints-%:
-	$(SIGNOFF) signoff/$*.toml --only $(ROUTED_CONSTRAINT_GROUPS) --out $(call routed_out,$*,_constraints)
+signoff-routed-rob: build/rob/layout/final.gds
+	$(SIGNOFF) signoff/rob.toml --only $(ROUTED_GROUPS) --out build/signoff/routed_top
 
 # ============================================================================
 # Own checks on the routed netlists
@@ -388,10 +376,9 @@ ci:
 # Make starts the targets in this order as slots free. The top's design
 # run, with the mutants, is the longest job and starts first. The layout
 # chain from synthesis to the routed top comes next, then the top's
-# routed runs at the end of that chain, and the rest after them.
+# routed run and proof at the end of that chain, and the rest after them.
 CI_LAYOUT := synth-rob_slice rob_slice-views synth-rob rob-final rob_slice-final
-CI_ROUTED := signoff-routed-constraints-rob signoff-routed-layout-rob equiv-final-rob \
-             signoff-routed-layout-rob_slice signoff-routed-constraints-rob_slice
+CI_ROUTED := signoff-routed-rob equiv-final-rob signoff-routed-rob_slice
 CI_CHECKS := signoff-design-slice equiv equiv-final-rob_slice check-floorplan \
              signoff-early-rob_slice signoff-early-rob $(addprefix final-,$(FINAL_CHECKS)) \
              $(BENCH_RUNS) bench-groups checks-fail check-floorplan-bad
@@ -402,15 +389,13 @@ ci-targets: signoff-design-top $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS) $(FLOW_CI_
 # way through this list, and a layout stage becomes ready only when the
 # stage before it ends, by which time jobs that were ready earlier may
 # hold every slot. Under CI the short checks therefore wait for the top's
-# routing, and the slice's routed runs go one after the other behind its
-# design run, so that no more jobs wait for a slot than can take one
-# beside the layout.
+# routing, and the slice's routed run waits for its design run, so that
+# no more jobs wait for a slot than can take one beside the layout.
 ifeq ($(MAKECMDGOALS),ci-targets)
 equiv-final-rob_slice check-floorplan signoff-early-rob_slice signoff-early-rob \
 $(BENCH_RUNS) $(addprefix bench-groups-,$(BENCH_GROUPS)) checks-fail check-floorplan-bad: | $(TOP_DIR)/route.odb
 
-signoff-routed-layout-rob_slice: | signoff-design-slice
-signoff-routed-constraints-rob_slice: | signoff-routed-layout-rob_slice
+signoff-routed-rob_slice: | signoff-design-slice
 endif
 
 # ============================================================================
