@@ -389,11 +389,13 @@ ci-targets: signoff-design-top $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS) $(FLOW_CI_
 # way through this list, and a layout stage becomes ready only when the
 # stage before it ends, by which time jobs that were ready earlier may
 # hold every slot. Under CI the short checks therefore wait for the top's
-# routing, and the slice's routed run waits for its design run, so that
-# no more jobs wait for a slot than can take one beside the layout.
+# GDS, which is when the top's routed run becomes ready ahead of them, and
+# the slice's routed run waits for its design run, so that no more jobs
+# wait for a slot than can take one beside the layout.
 ifeq ($(MAKECMDGOALS),ci-targets)
-equiv-final-rob_slice check-floorplan signoff-early-rob_slice signoff-early-rob \
-$(BENCH_RUNS) $(addprefix bench-groups-,$(BENCH_GROUPS)) checks-fail check-floorplan-bad: | $(TOP_DIR)/route.odb
+equiv-final-rob_slice equiv-final-rob check-floorplan signoff-early-rob_slice signoff-early-rob \
+$(addprefix final-,$(FINAL_CHECKS)) $(BENCH_RUNS) $(addprefix bench-groups-,$(BENCH_GROUPS)) \
+checks-fail check-floorplan-bad: | $(TOP_DIR)/final.gds
 
 signoff-routed-rob_slice: | signoff-design-slice
 endif
