@@ -51,6 +51,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 57 LVT-first repair, top lead   final        43.7   0        10.6   -        0   2,003
 59 make signoff, release 1.2    sign-off     49.4   0        9.8    -        0   1,885
 60 release runs of run 59       sign-off     49.4   0        9.8    -        0   1,885
+64 CI timed, 909 ps period     sign-off     -5.7   -5.7     9.7    -        0   2,012
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -78,7 +79,9 @@ the RTL with the RTL of releases 1.0 and 1.1 in simulation and has no
 row, because it built no layout.
 Rows 59 and 60 give sign-off's figures of the base top, whose file
 runs/signoff.csv now holds the figures of run 59. Run 61 checked
-mutants formally and has no row.
+mutants formally and has no row. Row 64 gives the top's routed
+figures from the build that timed CI at the 909 ps period, where the
+slice missed setup by 43.3 ps.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
