@@ -351,8 +351,7 @@ checks-final: $(FINAL_CHECK_INPUTS)
 checks-fail: $(CELL_MODELS)
 
 # The same checks one target each, so that CI can run them side by side.
-FINAL_CHECKS := check-clock-gate check-reset check-slvt $(FLAT_TIMING_RUNS) $(FLAT_CLOCK_RUNS) \
-                check-scan-rob_slice check-scan-rob
+FINAL_CHECKS := $(CHECKS)
 
 .PHONY: $(addprefix final-,$(FINAL_CHECKS))
 

@@ -94,8 +94,8 @@ them longest chain first:
   the top's GDS, and the slice's routed run waits for the slice's
   design run. Without that, jobs that are ready while a stage runs take
   the slot that the next stage needs.
-- The final own checks run as eleven jobs side by side instead of one
-  loop.
+- The final own checks run side by side, one job for each check of
+  ``make checks``, instead of one loop.
 
 A split of each routed run into its layout and timing groups and its
 constraint groups was tried and taken back. Run alone on the slice, the
@@ -155,6 +155,11 @@ run. It cannot be shortened from the Makefile. Its mutant check belongs
 to the sign-off command and scales only with ``MUTANT_JOBS``. The
 floorplan check (274 s, one thread) and the slice's constraint audit
 are the next longest jobs and were not changed.
+
+In the timed run the final own checks were eleven jobs, with the flat
+timing and clock runs apart, and they ran from 2,624 to 2,724 s. They
+now take their list from ``make checks`` (six jobs), so that a check
+added there also runs in CI. That last change was not timed.
 
 5 Not measured
 ==============

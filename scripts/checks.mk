@@ -75,8 +75,10 @@ endef
 
 .PHONY: checks checks-fail checks-eco
 
+CHECKS := check-clock-gate check-reset check-slvt check-timing-flat check-clock-flat check-scan
+
 checks:
-	$(call check_all,check-clock-gate check-reset check-slvt check-timing-flat check-clock-flat check-scan)
+	$(call check_all,$(CHECKS))
 
 # The same checks on the routed ECO revision of both levels, with logs
 # under their own folder.
