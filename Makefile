@@ -282,7 +282,8 @@ compare-fail: compare-sources
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff-design signoff-early
+.PHONY: signoff-design signoff-design-slice signoff-design-top
+.PHONY: signoff-early signoff-early-rob_slice signoff-early-rob
 
 # The early checks read the placed DEF once the layout writes one, and the
 # synthesized netlist before that.
@@ -291,17 +292,27 @@ EARLY_rob       ?= $(SYNTH_DIR_rob)/rob.v
 
 # Mutants are drawn at the top, whose draw covers every module; the
 # slice's own draw runs in its whole sign-off run. Coverage runs from
-# RTL freeze on.
+# RTL freeze on. The top's run holds the mutants, the longest check of
+# CI, so it takes MUTANT_JOBS jobs of its own.
 SIGNOFF_JOBS ?= 4
+MUTANT_JOBS  ?= $(SIGNOFF_JOBS)
 SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
-signoff-design:
-	$(SIGNOFF) signoff/rob_slice.toml --only lock,design,bench,coverage --out build/signoff/design_slice
-	$(SIGNOFF) signoff/rob.toml --only lock,design,bench,coverage,mutants --out build/signoff/design_top
+signoff-design: signoff-design-slice signoff-design-top
 
-signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
-	$(SIGNOFF) signoff/rob_slice.toml --early $(EARLY_rob_slice) --out build/signoff/early_slice
-	$(SIGNOFF) signoff/rob.toml --early $(EARLY_rob) --out build/signoff/early_top
+signoff-design-slice:
+	$(SIGNOFF) signoff/rob_slice.toml --only lock,design,bench,coverage --out build/signoff/design_slice
+
+signoff-design-top:
+	signoff run -j $(MUTANT_JOBS) signoff/rob.toml --only lock,design,bench,coverage,mutants --out build/signoff/design_top
+
+signoff-early: signoff-early-rob_slice signoff-early-rob
+
+signoff-early-rob_slice: $(EARLY_rob_slice)
+	$(SIGNOFF) signoff/rob_slice.toml --early $< --out build/signoff/early_slice
+
+signoff-early-rob: $(EARLY_rob)
+	$(SIGNOFF) signoff/rob.toml --early $< --out build/signoff/early_top
 
 # ============================================================================
 # Routed sign-off groups
@@ -311,7 +322,9 @@ signoff-early: $(EARLY_rob_slice) $(EARLY_rob)
 # timing groups, which fail on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply, an
 # unrouted net, a router violation or negative slack that signoff/pending
-# does not list.
+# does not list. The groups stay in one run, because the constraint
+# groups time every mode and corner again before their audit when they
+# run alone.
 ROUTED_GROUPS := placement,macros,grid,routing,constrained,exceptions,sdc,slack,electrical
 
 .PHONY: signoff-routed signoff-routed-rob_slice signoff-routed-rob
@@ -330,10 +343,20 @@ signoff-routed-rob: build/rob/layout/final.gds
 
 .PHONY: checks-final
 
-checks-final: $(CELL_MODELS) $(foreach level,$(SLICE_DIR) $(TOP_DIR),$(addprefix $(level)/,final.v final.spef chains.txt))
+FINAL_CHECK_INPUTS := $(CELL_MODELS) $(foreach level,$(SLICE_DIR) $(TOP_DIR),$(addprefix $(level)/,final.v final.spef chains.txt))
+
+checks-final: $(FINAL_CHECK_INPUTS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
 checks-fail: $(CELL_MODELS)
+
+# The same checks one target each, so that CI can run them side by side.
+FINAL_CHECKS := $(CHECKS)
+
+.PHONY: $(addprefix final-,$(FINAL_CHECKS))
+
+$(addprefix final-,$(FINAL_CHECKS)): final-%: $(FINAL_CHECK_INPUTS)
+	$(CHECK_MAKE) $* CHECK_STAGE=final
 
 # ============================================================================
 # Continuous integration
@@ -341,19 +364,40 @@ checks-fail: $(CELL_MODELS)
 
 .PHONY: ci ci-targets
 
-# The targets run CI_JOBS at a time, in the order that their files
-# allow, so that the slice's and the top's stages and the checks that
-# need no layout overlap. Each layout run and each sign-off run takes
-# four threads.
+# The targets run CI_JOBS at a time. Each layout stage takes THREADS
+# threads, the top's design run MUTANT_JOBS jobs and every other sign-off
+# run SIGNOFF_JOBS.
 CI_JOBS ?= 3
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-targets
 
-# The layout comes first, since it is the longest chain, and the checks
-# that need no layout fill the other slots.
-ci-targets: synth $(FLOW_CI_TARGETS) signoff-design bench bench-groups equiv signoff-early \
-    signoff-routed equiv-final checks-final checks-fail
+# Make starts the targets in this order as slots free. The top's design
+# run, with the mutants, is the longest job and starts first. The layout
+# chain from synthesis to the routed top comes next, then the top's
+# routed run and proof at the end of that chain, and the rest after them.
+CI_LAYOUT := synth-rob_slice rob_slice-views synth-rob rob-final rob_slice-final
+CI_ROUTED := signoff-routed-rob equiv-final-rob signoff-routed-rob_slice
+CI_CHECKS := signoff-design-slice equiv equiv-final-rob_slice check-floorplan \
+             signoff-early-rob_slice signoff-early-rob $(addprefix final-,$(FINAL_CHECKS)) \
+             $(BENCH_RUNS) bench-groups checks-fail check-floorplan-bad
+
+ci-targets: signoff-design-top $(CI_LAYOUT) $(CI_ROUTED) $(CI_CHECKS) $(FLOW_CI_TARGETS)
+
+# Make gives a free slot to the first ready target that it meets on its
+# way through this list, and a layout stage becomes ready only when the
+# stage before it ends, by which time jobs that were ready earlier may
+# hold every slot. Under CI the short checks therefore wait for the top's
+# GDS, which is when the top's routed run becomes ready ahead of them, and
+# the slice's routed run waits for its design run, so that no more jobs
+# wait for a slot than can take one beside the layout.
+ifeq ($(MAKECMDGOALS),ci-targets)
+equiv-final-rob_slice equiv-final-rob check-floorplan signoff-early-rob_slice signoff-early-rob \
+$(addprefix final-,$(FINAL_CHECKS)) $(BENCH_RUNS) $(addprefix bench-groups-,$(BENCH_GROUPS)) \
+checks-fail check-floorplan-bad: | $(TOP_DIR)/final.gds
+
+signoff-routed-rob_slice: | signoff-design-slice
+endif
 
 # ============================================================================
 # Whole sign-off
