@@ -469,18 +469,19 @@ runs/eco/%.txt: build/eco/%/changes.rpt
 
 # Each job compares the slice with one mutant of tests/cases/mutants on the
 # same inputs from a common reset, under the input rules of
-# tests/formal/rob_slice_env.sv. The group count is reduced to
-# FORMAL_GROUPS, and the mutants that need a reset in mid-traffic get one.
+# tests/formal/rob_slice_env.sv, one solver step a clock cycle. The group
+# count is reduced to FORMAL_GROUPS, and the mutants that need a reset in
+# mid-traffic get one. The unmutated job compares the slice with itself.
 .PHONY: formal
 
-FORMAL_DIR     ?= build/formal
-FORMAL_GROUPS  ?= 8
-FORMAL_FRAMES  ?= 80
-FORMAL_SECONDS ?= 240
-FORMAL_PROVE_SECONDS ?= 45
+FORMAL_DIR           ?= build/formal
+FORMAL_GROUPS        ?= 8
+FORMAL_COVER_SECONDS ?= 240
+FORMAL_PDR_SECONDS   ?= 600
+FORMAL_BMC_SECONDS   ?= 600
 
 FORMAL_RESET_JOBS := window_out_live_reset window_output_gate_one
-FORMAL_JOBS := caught_window_flush_term \
+FORMAL_JOBS := unmutated caught_window_flush_term \
   drain_kill_mask_one drain_kill_mask_zero drain_kill_match_zero drain_kill_match_one \
   drain_kill_or_inverted drain_land_or_inverted drain_kill_and_inverted drain_land_constant \
   drain_land_retire_one window_flush_or_inverted \
@@ -490,14 +491,20 @@ FORMAL_JOBS := caught_window_flush_term \
 formal: $(addprefix formal-,$(FORMAL_JOBS))
 	@for job in $(FORMAL_JOBS); do printf '%-28s %s\n' $$job "$$(tr '\n' ' ' < $(FORMAL_DIR)/$$job/result.txt)"; done | tee $(FORMAL_DIR)/summary.txt
 
-$(FORMAL_DIR)/copies/gold/rob_slice_gold.il: $(SOURCES_rob_slice) tests/formal/copy_rtl.sh tests/formal/netlist.sh
+FORMAL_SCRIPTS := tests/formal/copy_rtl.sh tests/formal/netlist.sh tests/formal/rtlil_edit.py
+
+$(FORMAL_DIR)/copies/gold/rob_slice_gold.il: $(SOURCES_rob_slice) $(FORMAL_SCRIPTS)
 	tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/gold $(FORMAL_GROUPS)
 	tests/formal/netlist.sh $(FORMAL_DIR)/copies/gold rob_slice rob_slice_gold $@
 
 $(addprefix formal-,$(FORMAL_JOBS)): formal-%: $(FORMAL_DIR)/copies/gold/rob_slice_gold.il
-	tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/$* $(FORMAL_GROUPS) tests/cases/mutants/$*.sed
 	mkdir -p $(FORMAL_DIR)/$*
-	tests/formal/netlist.sh $(FORMAL_DIR)/copies/$* rob_slice rob_slice_gate $(FORMAL_DIR)/$*/gate.il
+	if [ $* = unmutated ]; then \
+	  tests/formal/netlist.sh $(FORMAL_DIR)/copies/gold rob_slice rob_slice_gate $(FORMAL_DIR)/$*/gate.il; \
+	else \
+	  tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/$* $(FORMAL_GROUPS) tests/cases/mutants/$*.sed && \
+	  tests/formal/netlist.sh $(FORMAL_DIR)/copies/$* rob_slice rob_slice_gate $(FORMAL_DIR)/$*/gate.il; \
+	fi
 	cp $< $(FORMAL_DIR)/$*/gold.il
 	tests/formal/check.sh $(FORMAL_DIR)/$* rob_slice $(FORMAL_GROUPS) \
-	  $(if $(filter $*,$(FORMAL_RESET_JOBS)),1,0) $(FORMAL_FRAMES) $(FORMAL_SECONDS) $(FORMAL_PROVE_SECONDS)
+	  $(if $(filter $*,$(FORMAL_RESET_JOBS)),1,0) $(FORMAL_COVER_SECONDS) $(FORMAL_PDR_SECONDS) $(FORMAL_BMC_SECONDS)

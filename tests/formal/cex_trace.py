@@ -4,18 +4,18 @@
 # Slice miter counterexample as a table of cycles
 # ----------------------------------------------------------------------------
 
-# usage: cex_trace.py JOB_DIR
-# Reads the input map of the AIG and the counterexample that ABC wrote,
+# usage: cex_trace.py MAP.aim CEX.txt
+# Reads the input map of the AIG and the trace that ABC wrote,
 # and prints the slice inputs of every cycle in which something happens.
-# Cycle t is AIG frame 2t+1, where the clock rises.
+# Cycle t is AIG frame t.
 
 import re
 import sys
 
-job = sys.argv[1]
+input_map, trace = sys.argv[1], sys.argv[2]
 
 names = {}
-with open(f"{job}/miter.aim") as aim:
+with open(input_map) as aim:
     for line in aim:
         fields = line.split()
         if fields and fields[0] == "input":
@@ -23,7 +23,7 @@ with open(f"{job}/miter.aim") as aim:
 
 values = {}
 frames = 0
-with open(f"{job}/cex.txt") as cex:
+with open(trace) as cex:
     for line in cex:
         match = re.match(r"pi(\d+)@(\d+)=([01])", line)
         if not match:
@@ -39,10 +39,8 @@ def value(name, frame):
     return values.get((name, frame), 0)
 
 
-for cycle in range((frames - 1) // 2 + 1):
-    frame = 2 * cycle + 1
-    if frame >= frames:
-        break
+for cycle in range(frames):
+    frame = cycle
     items = [f"rst_n={value('rst_n', frame)}", f"head={value('head', frame)}"]
     if value("accept", frame):
         items.append("accept")

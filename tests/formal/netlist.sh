@@ -25,17 +25,41 @@ done
 
 mkdir -p "$(dirname "$out")"
 log=${out%.il}.log
+here=$(cd "$(dirname "$0")" && pwd)
+
+# ============================================================================
+# Flattened copy with the clock gates kept as cells
+# ============================================================================
 
 # The design's own assertions are removed, so that only the miter's
-# output comparison is proved. Undefined constants of unassigned branches
-# become zero in both copies alike, and so do the power-up values of
-# registers and macro words.
+# output comparison is proved.
 TMPDIR=/tmp yosys -q -l "$log" -p "
-read_slang $files tb/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv --top $top
+read_slang $files tb/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv --top $top --blackboxed-module ICGx2_ASAP7_75t_L
 hierarchy -top $top
 proc
 flatten
 chformal -remove
+opt_clean
+write_rtlil ${out%.il}.gated.il
+"
+
+# ============================================================================
+# One clock
+# ============================================================================
+
+case $top in
+  rob_slice) clocks='\clk' ;;
+  rob)       clocks='\clk \reg_clk' ;;
+esac
+# shellcheck disable=SC2086
+python3 "$here/rtlil_edit.py" enables "${out%.il}.gated.il" "${out%.il}.enables.il" $clocks | tee -a "$log"
+
+# Undefined constants of unassigned branches become zero in both copies
+# alike, and so do the power-up values of registers and macro words.
+TMPDIR=/tmp yosys -q -l "$log.2" -p "
+read_rtlil ${out%.il}.enables.il
+delete =ICGx2_ASAP7_75t_L
+hierarchy -top $top
 memory_collect
 setundef -zero -init -params
 opt_clean
@@ -43,4 +67,5 @@ rename $top $name
 stat
 write_rtlil $out
 "
-
+cat "$log.2" >> "$log"
+rm -f "$log.2"

@@ -8,6 +8,7 @@ module rob_slice_miter #(
   parameter integer RESET_MIN   = 4,
   parameter integer RESET_AGAIN = 0
 ) (
+  input  wire                clk,
   input  wire                rst_n,
   input  wire                scan_en,
   input  wire [1:0]          scan_in,
@@ -31,25 +32,6 @@ module rob_slice_miter #(
   input  wire                decide_split,
   input  wire                accept
 );
-
-  // ==========================================================================
-  // Clock
-  // ==========================================================================
-
-  // Two solver steps a cycle: the clock gates' latches need the low phase.
-  reg clk = 1'b0;
-
-  always @($global_clock) clk <= !clk;
-
-  // inputs change only with the rising edge, as from the top's registers
-  always @($global_clock) begin
-    if (!$rose(clk)) begin
-      assume ($stable({rst_n, scan_en, scan_in, alloc_valid, alloc_index, alloc_live, alloc_word,
-                       cmp_valid, cmp_group, cmp_fault, cmp_refetch, cmp_cause, lsf_record,
-                       head, flush_valid, flush_mask, retire_valid, retire_group,
-                       decide_retire, decide_split, accept}));
-    end
-  end
 
   // ==========================================================================
   // Both designs
