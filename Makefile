@@ -476,7 +476,7 @@ runs/eco/%.txt: build/eco/%/changes.rpt
 
 FORMAL_DIR           ?= build/formal
 FORMAL_GROUPS        ?= 8
-FORMAL_COVER_SECONDS ?= 240
+FORMAL_COVER_SECONDS ?= 300
 FORMAL_PDR_SECONDS   ?= 600
 FORMAL_BMC_SECONDS   ?= 600
 
@@ -491,7 +491,8 @@ FORMAL_JOBS := unmutated caught_window_flush_term \
 formal: $(addprefix formal-,$(FORMAL_JOBS))
 	@for job in $(FORMAL_JOBS); do printf '%-28s %s\n' $$job "$$(tr '\n' ' ' < $(FORMAL_DIR)/$$job/result.txt)"; done | tee $(FORMAL_DIR)/summary.txt
 
-FORMAL_SCRIPTS := tests/formal/copy_rtl.sh tests/formal/netlist.sh tests/formal/rtlil_edit.py
+FORMAL_SCRIPTS := tests/formal/copy_rtl.sh tests/formal/netlist.sh tests/formal/rtlil_edit.py \
+  tests/formal/fakeregfile_128x64.sv
 
 $(FORMAL_DIR)/copies/gold/rob_slice_gold.il: $(SOURCES_rob_slice) $(FORMAL_SCRIPTS)
 	tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/gold $(FORMAL_GROUPS)

@@ -84,12 +84,12 @@ aig "$job/cover" "$job/cover.il"
 # only while every assumption has held. The registers that the two copies
 # share are then merged by register correspondence (scorr), which is
 # sound for the folded property and leaves the logic that the mutant
-# changes.
+# changes. The cover runs on the same reduction.
 abc=yosys-abc
 prepare="fold; orpos; strash; scorr"
 
 start=$(date +%s)
-timeout $((cover_seconds + 60)) $abc -c "read_aiger $job/cover.aig; fold; orpos; strash; bmc3 -F $frames -T $cover_seconds -v; write_cex -n $job/cover_cex.txt" > "$job/cover.log" 2>&1 || true
+timeout $((cover_seconds + 60)) $abc -c "read_aiger $job/cover.aig; $prepare; bmc3 -F $frames -T $cover_seconds -v; write_cex -n $job/cover_cex.txt" > "$job/cover.log" 2>&1 || true
 cover_end=$(date +%s)
 
 timeout $((pdr_seconds + 60)) $abc -c "read_aiger $job/miter.aig; $prepare; write_aiger $job/reduced.aig; pdr -T $pdr_seconds; write_cex -n $job/pdr_cex.txt" > "$job/pdr.log" 2>&1 || true

@@ -32,13 +32,19 @@ here=$(cd "$(dirname "$0")" && pwd)
 # ============================================================================
 
 # The design's own assertions are removed, so that only the miter's
-# output comparison is proved.
+# output comparison and the macro model's address checks are proved.
+macro="$here/fakeregfile_128x64.sv"
 TMPDIR=/tmp yosys -q -l "$log" -p "
-read_slang $files tb/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv --top $top --blackboxed-module ICGx2_ASAP7_75t_L
+read_slang $files $macro tb/ICGx2_ASAP7_75t_L.sv --top $top \
+  --blackboxed-module ICGx2_ASAP7_75t_L --blackboxed-module fakeregfile_128x64
+hierarchy -top $top
+chformal -remove
+delete =fakeregfile_128x64
+setparam -unset WORDS t:fakeregfile_128x64
+read_slang $rtl/rob_pkg.sv $macro --top fakeregfile_128x64
 hierarchy -top $top
 proc
 flatten
-chformal -remove
 opt_clean
 write_rtlil ${out%.il}.gated.il
 "
