@@ -472,6 +472,7 @@ runs/eco/%.txt: build/eco/%/changes.rpt
 # tests/formal/rob_slice_env.sv, one solver step a clock cycle. The group
 # count is reduced to FORMAL_GROUPS, and the mutants that need a reset in
 # mid-traffic get one. The unmutated job compares the slice with itself.
+# The top's jobs compare rob with its mutant under tests/formal/rob_env.sv.
 .PHONY: formal
 
 FORMAL_DIR           ?= build/formal
@@ -479,6 +480,7 @@ FORMAL_GROUPS        ?= 8
 FORMAL_COVER_SECONDS ?= 300
 FORMAL_PDR_SECONDS   ?= 600
 FORMAL_BMC_SECONDS   ?= 600
+FORMAL_TOP_SECONDS   ?= 1500
 
 FORMAL_RESET_JOBS := window_out_live_reset window_output_gate_one
 FORMAL_JOBS := unmutated caught_window_flush_term \
@@ -488,8 +490,10 @@ FORMAL_JOBS := unmutated caught_window_flush_term \
   status_drop_match_one status_drop_match_inverted status_drop_and_zero status_drop_or_zero \
   status_valid_one status_ahead_one slice_read_enable_inverted $(FORMAL_RESET_JOBS)
 
-formal: $(addprefix formal-,$(FORMAL_JOBS))
-	@for job in $(FORMAL_JOBS); do printf '%-28s %s\n' $$job "$$(tr '\n' ' ' < $(FORMAL_DIR)/$$job/result.txt)"; done | tee $(FORMAL_DIR)/summary.txt
+FORMAL_TOP_JOBS := pointers_last_group
+
+formal: $(addprefix formal-,$(FORMAL_JOBS) $(FORMAL_TOP_JOBS))
+	@for job in $(FORMAL_JOBS) $(FORMAL_TOP_JOBS); do printf '%-28s %s\n' $$job "$$(tr '\n' ' ' < $(FORMAL_DIR)/$$job/result.txt)"; done | tee $(FORMAL_DIR)/summary.txt
 
 FORMAL_SCRIPTS := tests/formal/copy_rtl.sh tests/formal/netlist.sh tests/formal/rtlil_edit.py \
   tests/formal/fakeregfile_128x64.sv
@@ -509,3 +513,15 @@ $(addprefix formal-,$(FORMAL_JOBS)): formal-%: $(FORMAL_DIR)/copies/gold/rob_sli
 	cp $< $(FORMAL_DIR)/$*/gold.il
 	tests/formal/check.sh $(FORMAL_DIR)/$* rob_slice $(FORMAL_GROUPS) \
 	  $(if $(filter $*,$(FORMAL_RESET_JOBS)),1,0) $(FORMAL_COVER_SECONDS) $(FORMAL_PDR_SECONDS) $(FORMAL_BMC_SECONDS)
+
+$(FORMAL_DIR)/copies/gold_top/rob_gold.il: $(SOURCES_rob) $(FORMAL_SCRIPTS)
+	tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/gold_top $(FORMAL_GROUPS)
+	tests/formal/netlist.sh $(FORMAL_DIR)/copies/gold_top rob rob_gold $@
+
+$(addprefix formal-,$(FORMAL_TOP_JOBS)): formal-%: $(FORMAL_DIR)/copies/gold_top/rob_gold.il
+	mkdir -p $(FORMAL_DIR)/$*
+	tests/formal/copy_rtl.sh $(FORMAL_DIR)/copies/$* $(FORMAL_GROUPS) tests/cases/mutants/$*.sed
+	tests/formal/netlist.sh $(FORMAL_DIR)/copies/$* rob rob_gate $(FORMAL_DIR)/$*/gate.il
+	cp $< $(FORMAL_DIR)/$*/gold.il
+	tests/formal/check.sh $(FORMAL_DIR)/$* rob $(FORMAL_GROUPS) 0 \
+	  $(FORMAL_COVER_SECONDS) $(FORMAL_PDR_SECONDS) $(FORMAL_TOP_SECONDS)

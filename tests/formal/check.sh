@@ -88,17 +88,14 @@ aig "$job/cover" "$job/cover.il"
 abc=yosys-abc
 prepare="fold; orpos; strash; scorr"
 
-start=$(date +%s)
-timeout $((cover_seconds + 60)) $abc -c "read_aiger $job/cover.aig; $prepare; bmc3 -F $frames -T $cover_seconds -v; write_cex -n $job/cover_cex.txt" > "$job/cover.log" 2>&1 || true
-cover_end=$(date +%s)
+# The top's miter is too large for scorr to finish within the PDR limit,
+# so it takes the faster and weaker &scorr.
+[ "$top" = rob ] && prepare="fold; orpos; strash; &get; &scorr; &put"
 
-timeout $((pdr_seconds + 60)) $abc -c "read_aiger $job/miter.aig; $prepare; write_aiger $job/reduced.aig; pdr -T $pdr_seconds; write_cex -n $job/pdr_cex.txt" > "$job/pdr.log" 2>&1 || true
-pdr_end=$(date +%s)
-
-# The reduced miter's only output is constant 0 when the correspondence
-# alone proves the copies equal, and PDR then reports nothing useful.
-proved_by_scorr=0
-if [ -f "$job/reduced.aig" ] && python3 - "$job/reduced.aig" <<'EOF'
+# The reduced AIG's only output is constant 0 when the correspondence
+# alone proves it, and PDR then reports nothing useful.
+constant_zero() {
+  [ -f "$1" ] && python3 - "$1" <<'EOF'
 import sys
 with open(sys.argv[1], "rb") as handle:
     header = handle.readline().split()
@@ -108,9 +105,23 @@ with open(sys.argv[1], "rb") as handle:
     lines = [handle.readline().strip() for _ in range(outputs)]
 sys.exit(0 if outputs == 1 and lines[0] == b"0" else 1)
 EOF
-then
-  proved_by_scorr=1
+}
+
+start=$(date +%s)
+timeout $((cover_seconds + 60)) $abc -c "read_aiger $job/cover.aig; $prepare; bmc3 -F $frames -T $cover_seconds -v; write_cex -n $job/cover_cex.txt" > "$job/cover.log" 2>&1 || true
+
+# A cover not reached within the bound gets PDR as well, which can prove
+# that the mutant's site never differs from the gold copy's.
+if ! grep -q 'was asserted in frame' "$job/cover.log"; then
+  timeout $((pdr_seconds + 60)) $abc -c "read_aiger $job/cover.aig; $prepare; write_aiger $job/cover_reduced.aig; pdr -T $pdr_seconds" > "$job/cover_pdr.log" 2>&1 || true
 fi
+cover_end=$(date +%s)
+
+timeout $((pdr_seconds + 60)) $abc -c "read_aiger $job/miter.aig; $prepare; write_aiger $job/reduced.aig; pdr -T $pdr_seconds; write_cex -n $job/pdr_cex.txt" > "$job/pdr.log" 2>&1 || true
+pdr_end=$(date +%s)
+
+proved_by_scorr=0
+constant_zero "$job/reduced.aig" && proved_by_scorr=1
 
 bmc_start=$(date +%s)
 # A trace from PDR need not be the shortest, so BMC still runs after one.
@@ -142,8 +153,10 @@ bounded() {
 
 if grep -q 'was asserted in frame' "$job/cover.log"; then
   cover="reached in cycle $(frame_of "$job/cover.log")"
+elif constant_zero "$job/cover_reduced.aig" || grep -q 'Property proved' "$job/cover_pdr.log"; then
+  cover="never reached (PDR proof), $(bounded "$job/cover.log")"
 else
-  cover="not reached, $(bounded "$job/cover.log")"
+  cover="not reached, $(bounded "$job/cover.log"), PDR undecided"
 fi
 
 if [ $proved_by_scorr = 1 ]; then
