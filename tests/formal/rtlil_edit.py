@@ -7,7 +7,8 @@
 # usage: rtlil_edit.py enables IN.il OUT.il CLOCK...
 #        rtlil_edit.py cover IN.il OUT.il TERM...
 # A cover term is diff:NET (the gold and mutant copies differ on NET),
-# net:NET (NET is 1) or not:NET (NET is 0), and the terms must hold
+# net:NET (NET is 1), not:NET (NET is 0) or ne:NET,NET (two whole nets
+# of one width differ), and the terms must hold
 # together. NET is a flattened name in the miter with an optional bit, as
 # u_gold.u_drain.entry_kill[0], and diff adds the u_gold. and u_gate.
 # prefixes itself. NET|NET in one term means either.
@@ -79,6 +80,13 @@ class Design:
         if len(ends) != 1:
             sys.exit(f"rtlil_edit: {len(ends)} modules besides blackboxes, expected one")
         return ends[0]
+
+    def width(self, name):
+        for item in self.items:
+            if isinstance(item, str) and item.startswith("  wire ") and item.endswith(" \\" + name):
+                match = re.search(r"width (\d+)", item)
+                return int(match[1]) if match else 1
+        sys.exit(f"rtlil_edit: no wire {name}")
 
     def cells(self):
         return [item for item in self.items if isinstance(item, Cell)]
@@ -203,6 +211,13 @@ def cover(design, terms):
                 alternatives.append(design.binary("$xor", signal("u_gold." + name), signal("u_gate." + name), 1))
             elif kind == "net":
                 alternatives.append(signal(name))
+            elif kind == "ne":
+                left, right = name.split(",")
+                width = design.width(left)
+                y = design.wire(1)
+                design.cell("$ne", {"A": signal(left), "B": signal(right), "Y": y},
+                            {"A_SIGNED": 0, "A_WIDTH": width, "B_SIGNED": 0, "B_WIDTH": width, "Y_WIDTH": 1})
+                alternatives.append(y)
             elif kind == "not":
                 negated = design.wire(1)
                 design.cell("$not", {"A": signal(name), "Y": negated}, {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1})
