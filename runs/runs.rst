@@ -77,8 +77,8 @@ Row 57 is the layout's own final report of the top. Run 58 compared
 the RTL with the RTL of releases 1.0 and 1.1 in simulation and has no
 row, because it built no layout.
 Rows 59 and 60 give sign-off's figures of the base top, whose file
-runs/signoff.csv now holds the figures of run 59. Run 61 checked
-mutants formally and has no row.
+runs/signoff.csv now holds the figures of run 59. Runs 61 and 63
+checked mutants formally and have no row.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
