@@ -383,9 +383,9 @@ below rests on a rule of the interface ("ROB-G96 reorder buffer:
 interface") or the specification ("ROB-G96 packed-group reorder buffer:
 specification") and on a timing window. The runs named in the table
 try each argument at its window's edge, and they pass with the mutants
-of this logic. The arguments were also checked formally at the ports of
-``rob_slice`` (run 61, below), and none of them is proved: the bounds
-stop short of their windows, so the mutants stay listed as survivors.
+of this logic. The arguments were also checked formally (run 63,
+below). None of them is proved without bound, so the mutants stay
+listed as survivors.
 
 ========================================= ============================================================
 logic                                     reason
@@ -457,55 +457,68 @@ last-group term of the retire permission  When the last group retires and none i
                                           retires nothing with or without the term.
 ========================================= ============================================================
 
-The survivors of run 55 in this logic were also checked formally at the
-ports of ``rob_slice`` (``make formal``). A miter compares the slice
-with one mutant on the same inputs from a common reset, with every
+The survivors of run 55 in this logic were checked formally at the
+ports of ``rob_slice`` (``make formal``, run 63). A miter compares the
+slice with one mutant on the same inputs from a common reset, with every
 output compared in every cycle, and the inputs from the top follow the
-rules of the specification as assumptions. Every job runs at
-``GROUPS`` = 8, with the mutant on one fixed index, from registers and
-macro words at zero. A bounded result covers cycles 0 to 14 (31 frames,
-two a cycle). Allocation reaches the slice from cycle 8 and the first
-flush falls in cycle 12, so no bound reaches the windows that the
-arguments use, and none of the unbounded attempts succeeded. The
-results are given below (run 61). A check of the same miter on a mutant
-that the testbench catches gives a counterexample at cycle 13.
+rules of the specification as assumptions. The pointers' term is
+checked in the same way at the ports of ``rob`` with its eight slices,
+with the register port idle. Every job runs at ``GROUPS`` = 8, with the
+mutant on one fixed index, from registers and macro words at zero, one
+solver step a cycle. The rules are folded into the property, and each
+job runs a cover of its mutant's site, PDR for a proof without bound and
+BMC for a bounded one. The slice against an unmutated copy of itself is
+proved equal without bound, and the mutant that ``test=flush`` catches in
+window entry 1 gives a counterexample at cycle 14.
 
-========================== ================ =================================================== =========
-job                        draw in run 55   result                                              solver s
-========================== ================ =================================================== =========
-caught_window_flush_term   slice 2 (caught) counterexample, cycle 13                            84 + 28
-drain_kill_mask_one        slice 1          bounded, 15 cycles (31 frames); unbounded undecided 106 + 262
-drain_kill_mask_zero       slice 22         bounded, 15 cycles (31 frames); unbounded undecided 105 + 263
-drain_kill_match_zero      slice 7          bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
-drain_kill_match_one       slice 19         bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
-drain_kill_or_inverted     slice 18, top 20 bounded, 15 cycles (31 frames); unbounded undecided 105 + 267
-drain_land_or_inverted     top 24           bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
-drain_kill_and_inverted    top 26           bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
-drain_land_constant        slice 9          bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
-drain_land_retire_one      slice 8, 28      bounded, 15 cycles (31 frames); unbounded undecided 105 + 264
-window_flush_or_inverted   top 13           counterexample, cycle 13                            105 + 35
-status_drop_match_one      top 92, 99       bounded, 15 cycles (31 frames); unbounded undecided 105 + 265
-status_drop_match_inverted top 106          bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
-status_drop_and_zero       top 104          bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
-status_drop_or_zero        slice 102        bounded, 15 cycles (31 frames); unbounded undecided 105 + 270
-status_valid_one           top 97           bounded, 15 cycles (31 frames); unbounded undecided 105 + 269
-status_ahead_one           slice 100        bounded, 15 cycles (31 frames); unbounded undecided 105 + 266
-slice_read_enable_inverted top 3            bounded, 17 cycles (35 frames); unbounded undecided 105 + 263
-window_output_gate_one     slice 98         counterexample, cycle 10                            105 + 26
-window_out_live_reset      slice 105        counterexample, cycle 10                            28 + 22
-pointers_last_group        top 7            not run (needs ``rob`` with its slices), undecided
-========================== ================ =================================================== =========
+Under the rules the earliest split is decided in cycle 10 (D), its flush
+reaches the slice in cycle 12, the hold-off ends with cycle 17 (D+7), a
+group may be accepted in cycle 18 (D+8) and it reaches the slice in
+cycle 19. A bound of 20 cycles (0 to 19) thus covers the kill window and
+the reallocation of the earliest split, but not the first record of the
+reallocated group, whose landing overwrites the macro word, nor the reuse
+of an index. What each survivor rests on is given below (run 63). The
+site is the first cycle in which the mutant's changed net differs from
+the unmutated copy's. PDR was undecided on every survivor within 600 s,
+so no result below holds beyond its bound.
 
-Three survivors give counterexamples at the slice's ports that follow
-every input rule: the window flush clear (a flushed group stays valid
-in one entry), the output gate enable (the output registers load without
-a retire) and the lost reset of ``out_live`` (the live bit of an entry is
-loaded during a reset in mid-traffic). At ``rob`` each is hidden by the
-argument above, the other seven slices' valid bits or the top's
-registered retire, but no check at that level has been run. The
-pointers' last-group term needs ``rob`` with its eight slices, because
-its effect leaves ``rob_pointers`` on ``empties``, and it was not run.
-Every mutant of this section stays a survivor.
+========================== ================ ================= ====================================== ======================================
+job                        draw in run 55   site reached      formal result (run 63)                 rests on
+========================== ================ ================= ====================================== ======================================
+drain_kill_mask_one        slice 1          not in 22 cycles  no difference in 20 cycles             argument
+drain_kill_mask_zero       slice 22         cycle 14          no difference in 20 cycles             argument
+drain_kill_match_zero      slice 7          cycle 14          no difference in 20 cycles             argument
+drain_kill_match_one       slice 19         not in 22 cycles  no difference in 20 cycles             argument
+drain_kill_or_inverted     slice 18, top 20 cycle 14          no difference in 21 cycles             argument
+drain_land_or_inverted     top 24           cycle 12          no difference in 20 cycles             argument
+drain_kill_and_inverted    top 26           cycle 14          no difference in 21 cycles             argument
+drain_land_constant        slice 9          cycle 13          no difference in 20 cycles             argument
+drain_land_retire_one      slice 8, 28      cycle 12          no difference in 20 cycles             argument
+window_flush_or_inverted   top 13           cycle 14          differs at the slice's ports, cycle 14 argument (the other seven slices)
+status_drop_match_one      top 92, 99       cycle 17          no difference in 20 cycles             argument
+status_drop_match_inverted top 106          cycle 17          no difference in 20 cycles             argument
+status_drop_and_zero       top 104          cycle 18          no difference in 24 cycles             argument
+status_drop_or_zero        slice 102        cycle 18          no difference in 23 cycles             argument
+status_valid_one           top 97           cycle 12          differs at the slice's ports, cycle 19 argument (the other seven slices)
+status_ahead_one           slice 100        cycle 18          no difference in 24 cycles             argument (extra reads only)
+slice_read_enable_inverted top 3            never (PDR proof) no difference in 24 cycles             argument (extra reads only)
+window_output_gate_one     slice 98         cycle 11          differs at the slice's ports, cycle 11 argument (the top's registered retire)
+window_out_live_reset      slice 105        cycle 11          differs at the slice's ports, cycle 11 argument (the top's registered retire)
+pointers_last_group        top 7            cycle 19, rob     no difference at rob in 25 cycles      argument
+========================== ================ ================= ====================================== ======================================
+
+Four survivors give counterexamples at the slice's ports that follow
+every rule: the window flush clear (a flushed group stays valid in one
+entry), the slot valid stuck at 1 (the outputs differ after a flush
+that follows the clear of group 1), the output gate enable (the output registers
+load without a retire) and the lost reset of ``out_live`` (the live bit
+of an entry is loaded during a reset in mid-traffic). At ``rob`` each is
+hidden by the argument above, the other seven slices' valid bits or the
+top's registered retire, but no check at that level has been run for
+them. A head move other than one step is proved never to occur under
+the rules, so the read enable's head-move term is never exercised, and
+the two read-enable mutants only add reads. Every mutant of this section
+stays a survivor.
 
 7 Not covered
 =============
