@@ -16,6 +16,9 @@ proc tree_skew_options {max_skew {useful_skew 0}} {
 proc layout_effort {effort} {
 }
 
+proc power_aware_repair {} {
+}
+
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

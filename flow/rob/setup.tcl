@@ -156,6 +156,8 @@ set scan_chains {{16 clk} {17 clk} {18 clk} {19 reg_clk}}
 # chains, run 045), so the estimate may reach 625 ps at the top's
 # registers and 618 ps at the slices'. The chains are trimmed to those
 # aims once built, and the stage stops if its estimate leaves them.
+# Routing moved the slice pins by -14 to +12 ps from the stage's
+# estimate (run 62), so the pins aim at the middle of their range.
 # The top's registers are aimed 12 ps behind the slices' registers,
 # because their routed mean came out 19 to 21 ps under the estimate
 # (runs 53 and 55) and so under the plan. Paths from the slices to the
@@ -173,7 +175,7 @@ set clock_fine_step          16.0
 set clock_trim_tolerance     3.0
 set clock_max_skew           30
 set clock_balance_tolerance  15.0
-set clock_slice_aim          368
+set clock_slice_aim          374
 set clock_top_lead           -12.0
 set clock_flat_limit         640.0
 set clock_flat_margin        10.0

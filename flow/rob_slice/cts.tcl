@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage place {ss ff}
+power_aware_repair
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

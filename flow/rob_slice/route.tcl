@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # The port budgets follow the built tree, as in the clock tree stage.
 set ::clock_tree_built 1
 open_stage cts {ss ff}
+power_aware_repair
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,6 +32,14 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup_lvt_first -setup_margin $setup_margin
+
+# Cells with slack beyond the margin give it back for power. The clock
+# gates are kept, because slower gates would raise the insertion delay.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
+repair_timing -recover_power 100 -setup_margin [expr {$setup_margin + 5.0}]
+unset_dont_touch $clock_gates
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir route.congestion.rpt]

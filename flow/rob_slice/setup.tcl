@@ -90,7 +90,11 @@ set clock_max_skew    40
 set clock_skew_limit  50
 set clock_delay_cell  BUFx4f_ASAP7_75t_R
 set clock_insertion   {210 235}
-set clock_aim         225
+
+# Delay cells of about 22 ps go ahead of the tree until the mean is
+# within half a cell of the aim. The aim keeps the mean off the 235 ps
+# edge of the range, which a third cell would reach (run 62).
+set clock_aim         221
 
 # The completion and flush inputs end at registers that the tree reaches
 # early, behind the window's and status' clock gates. The tree may spend
