@@ -406,8 +406,9 @@ endif
 # Both levels of both revisions are rebuilt to GDS, each slice is judged
 # before its top, whose levels check reads the slice's report, and the
 # project's own checks run on the routed netlists. Two sign-off runs go
-# side by side, staggered so that no two end together, since each one
-# with SIGNOFF_RECORD=--record renews its rows of runs/signoff.csv.
+# side by side with the proofs and own checks, staggered so that no two
+# runs end together, since each one with SIGNOFF_RECORD=--record renews
+# its rows of runs/signoff.csv.
 # Every step runs even after a failure, so that one pass reports them
 # all.
 SIGNOFF_RECORD ?=
@@ -420,10 +421,17 @@ signoff:
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory rob_slice-final rob-final || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-whole-rob signoff-whole-rob_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-whole-rob signoff-whole-rob_eco signoff-proofs-checks || status=1; \
+	$(MAKE) --no-print-directory images excerpts || status=1; \
+	exit $$status
+
+# The proofs of the routed netlists and the own checks go beside the whole
+# runs, which leave cores free while the slices are judged.
+.PHONY: signoff-proofs-checks
+signoff-proofs-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 equiv-final equiv-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks-final checks-eco checks-fail || status=1; \
-	$(MAKE) --no-print-directory images excerpts || status=1; \
 	exit $$status
 
 $(addprefix signoff-whole-,$(WHOLE_RUNS)): signoff-whole-%:
