@@ -10,8 +10,17 @@ The block is the reorder buffer of one server core. It holds up to
 allocates one group per cycle, twelve completion ports mark micro-ops
 done, and the retire unit commits one group per cycle or splits it at
 its oldest stopping micro-op and flushes every younger group. The block
-is built in ASAP7 for 1.05 GHz (952 ps) at the SS corner (0.63 V,
+is built in ASAP7 for 1.10 GHz (909 ps) at the SS corner (0.63 V,
 100 C) with 5% OCV, and hold is also closed at FF.
+
+Releases up to 1.2 were closed at 1.05 GHz (952 ps). The RTL,
+floorplan, outlines, clocks, modes, port names and every other target
+are the same at both grades. Every port budget is a share of the
+period, while uncertainty, hold, insertion delay and skew limits are
+absolute, so a layout that closes at 909 ps also meets every timing
+target at 952 ps. The power goals (22.8 mW a slice, 195.0 mW for the
+block) stay in mW at the faster grade, because the register files count
+at a fixed 6 mW each whatever the clock.
 
 Storage is split by slot position. Eight identical slot slices
 (``rob_slice``, instances ``u_slice_0`` to ``u_slice_7``) each hold one
@@ -546,8 +555,8 @@ retire logic, at most 9 gate levels          360
 head register setup and setup uncertainty    55
 OCV on data and unshared clock paths         60
 local skew between window and head registers 30
-margin                                       247
-period                                       952
+margin                                       204
+period                                       909
 ============================================ ======
 
 The redirect PC add, the flush-mask range decode and the commit data
@@ -613,7 +622,7 @@ setup and 8 ps for hold in both modes.
 ====== ================ =========== ========== =============================
 mode   clock            port        period     relation
 ====== ================ =========== ========== =============================
-func   ``core_clk``     ``clk``     952 ps
+func   ``core_clk``     ``clk``     909 ps
 func   ``reg_clk``      ``reg_clk`` 5 ns       asynchronous to core_clk
 shift  ``scan_clk``     ``clk``     10 ns
 shift  ``scan_reg_clk`` ``reg_clk`` 10 ns      asynchronous to scan_clk

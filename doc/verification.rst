@@ -22,7 +22,7 @@ parts.
   sent, independently of the model.
 
 ``clk`` runs at the period given by ``+period_ns`` (0.952 ns when it is
-absent) and ``reg_clk`` at 5 ns, with a start phase taken from
+absent, and the design's 0.909 ns in sign-off and ``make bench``) and ``reg_clk`` at 5 ns, with a start phase taken from
 ``+seed`` so that runs see different alignments of the two clocks. Both
 resets are asserted at time 0. Inputs are changed and outputs are read
 a quarter period after each rising edge, as at a real port. Input data
