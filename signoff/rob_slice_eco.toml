@@ -35,9 +35,9 @@ reason = "the next stepping changes nothing at the slice, so every port, cell, c
 # or moved. The instances are counted as the changed-instance report
 # counts them: every instance of the routed base but the fill and decap
 # cells, that is standard cells, well taps, tie cells and the two
-# register files (24,118 on the base of release 1.2, so 482). A netlist start measures no moves, which the
+# register files (25,096 on the base of release 1.3, so 501). A netlist start measures no moves, which the
 # changed-instance report counts (none).
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized"
-max    = 482
+max    = 501
