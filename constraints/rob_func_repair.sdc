@@ -23,3 +23,14 @@ set core [at_mean_arrival $core_clock]
 set cmp_in [get_ports {cmp_valid[*] cmp_data[*]}]
 set_input_delay {*}$core -max [expr {0.50 * $core_period + $repair_margin}] $cmp_in
 set_input_delay {*}$core -min 0 $cmp_in
+
+# ============================================================================
+# Load-store fault records
+# ============================================================================
+
+# The records land behind the record gates, whose clock comes early, and
+# the late change's rerouting took 3.5 ps from them in the ECO revision's
+# flat timing (run 66), so repair keeps a margin on them too.
+set lsf_in [get_ports {lsf_record[*]}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period + $repair_margin}] $lsf_in
+set_input_delay {*}$core -min 0 $lsf_in

@@ -320,7 +320,7 @@ check-floorplan-eco-bad: $(TOP_DIR)/final.def $(ECO_SLICE)/rob_slice.lef
 # 50% in their place. The base's constraints are its bad input.
 ECO_BUDGET_RULES := 'input:cmp_*:0.5' 'output:commit_*:0.5'
 ECO_BUDGET_SDC   ?= build/handoff/eco/rob/rob_func.sdc
-ECO_BUDGET_PERIOD := $(call json,design.json,str(round(d["clocks"][0]["period_ns"] * 1000)))
+ECO_BUDGET_PERIOD  = $(call json,design.json,str(round(d["clocks"][0]["period_ns"] * 1000)))
 eco_budget_log    = $(CHECK_DIR)/eco_budgets/$(CHECK_LABEL).log
 
 .PHONY: check-eco-budgets check-eco-budgets-bad

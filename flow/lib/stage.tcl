@@ -157,13 +157,14 @@ proc port_buffers {} {
 
 # A port's own net stays as buffer_ports left it. At high effort repair
 # otherwise moves loads of the buffer onto the port net, and the port
-# then meets bare logic.
+# then meets bare logic. The supply nets stay free, or cells placed later
+# would never be joined to them.
 proc hold_port_nets {buffers} {
   foreach name $buffers {
     set inst [[ord::get_db_block] findInst $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [$net getSigType] ni {POWER GROUND}} {
         $net setDoNotTouch 1
       }
     }
