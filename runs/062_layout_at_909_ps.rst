@@ -145,6 +145,7 @@ pins aimed at 368           +32.0    350.7 - 358.7  570.4         605.2     17.1
 pins aimed at 374           +11.7    369.7 - 384.3  584.7         634.5     19.7%
 pins 368, records plain     +6.9     356.5 - 368.4  573.0         -         17.5%
 same, top 22 ps behind      +12.6    351.3 - 363.3  585.8         -         19.7%
+pins 374, records' margin   +36.9    359.2 - 376.4  583.0         619.9     19.8%
 =========================== ======== ============== ============= ========= =======
 
 In the third row the fault-record inputs (``lsf_record``) still had the
@@ -162,10 +163,14 @@ for ``cmp_valid[9]`` that met both setup at 50% and hold:
 
    Error: eco.tcl, 224 eco: no input cells for cmp_valid[9] meet setup and hold
 
-Release 1.3 is built with the settings of the third row (pins aimed at
-374 ps, the top's registers 12 ps behind the slices'), whose base, ECO
-and flat timing all meet their limits and whose pins and registers sit
-inside the plan.
+The third row's settings (pins aimed at 374 ps, the top's registers
+12 ps behind the slices') were taken into a first clean build, whose
+ECO revision then missed flat setup by 1.1 ps on the fault-record
+inputs after the late change's rerouting (run 66). Setup repair now
+keeps the same 10 ps of margin on the fault records as on the
+completion inputs, which gives the last row: the base at +36.9 ps, the
+pins and registers inside the plan, the ECO with no change, and a flat
+insertion of 619.9 ps. Release 1.3 is built with these settings.
 
 5 Not done
 ==========
