@@ -150,8 +150,10 @@ stage stops if a chain forks or does not end at its own ``scan_out``.
 2.6 Clock tree
 --------------
 
-The slice's share of the insertion delay is 210 to 250 ps at SS, and of
-the skew 50 ps over its registers and the macro clock pins. The tree is
+The slice's share of the insertion delay is 210 to 235 ps at SS, and of
+the skew 50 ps over its registers and the macro clock pins. The mean
+stays at most 235 ps, so that the latest slice pin (385 ps) and the
+slice's latest register stay 20 ps under the flat limit of 640 ps. The tree is
 planned as follows.
 
 * All 2,427 registers and the 138 clock gates hang on ``clk``. The four
@@ -169,15 +171,18 @@ planned as follows.
 * The tree alone is shorter than the slice's share. Delay buffers
   (``BUFx4f``, RVT) are put beside the clock pin, ahead of the tree's
   root, until the mean insertion at SS is within half a buffer of
-  225 ps. The aim sits below the middle of the range because routing
-  has added up to 7 ps to the mean.
+  221 ps. The aim sits below the middle of the range because routing
+  has added up to 7 ps to the mean, and a buffer adds about 22 ps.
+* The tree may spend up to 30 ps of useful skew on the completion and
+  flush inputs, which end at registers behind the window's and the
+  status' clock gates, within the builder's skew bound.
 * After the tree the constraints are read again with the tree built, so
   that the port budgets count from the registers' mean arrival. Setup
   and hold are then repaired with SS and FF loaded together, with
   10 ps of setup margin and 10 ps of hold margin. Hold into the macros
   is mended by buffers in the 4 um bands in front of the macro pins.
 
-The stage stops if the mean insertion at SS leaves 210 to 250 ps or
+The stage stops if the mean insertion at SS leaves 210 to 235 ps or
 the skew exceeds 50 ps. The figures at SS are given below, midway
 between the early and late arrival at each pin (OCV derates included).
 
@@ -203,7 +208,10 @@ skew over the registers and a clock slew of 27 ps at TT.
 The table gives release 1.0. In run 57 the tree alone came to 176.9 ps,
 so two delay buffers took the mean to 216.8 ps, and the routed slice
 has its registers at 204.6 to 229.8 ps (mean 217.2 ps, skew 25.2 ps) at
-SS and at a mean of 119.8 ps at FF.
+SS and at a mean of 119.8 ps at FF. At 909 ps (run 62) two delay
+buffers take the mean to 223.2 ps routed, with the registers at 213.3
+to 235.1 ps (skew 21.8 ps). With the aim of 225 ps a third buffer had
+taken the mean to 234.5 ps.
 
 2.7 Routing and hand-off
 ------------------------
@@ -551,17 +559,18 @@ below, at SS.
 quantity                            plan (ps)        derivation
 =================================== ================ ====================
 insertion to the top's registers    580 to 640       architecture
-slice registers behind the pin      204.6 to 229.8   slice's clock report
-aim for the slice clock pins        376              low in 370 to 390
-aim for the top's registers         605.2            376 + 217.2 + 12
+slice clock pins                    355 to 385       architecture
+slice registers behind the pin      213.3 to 235.1   slice's clock report
+aim for the slice clock pins        374              middle of 355 to 385
+aim for the top's registers         609.2            374 + 223.2 + 12
 skew over the top's registers       30               tree builder's bound
 =================================== ================ ====================
 
-The slice pins aim low in their range because the slice's registers
-reach up to 229.8 ps behind the pin and the flat insertion must stay
-within 640 ps, with 10 ps of margin and 12 ps allowed for routing. The
-top's registers are aimed 12 ps behind the mean of the slice's
-registers (217.2 ps behind the pin), because routing brought their mean
+The slice pins aim at the middle of their range, because routing moved
+them by -14 to +12 ps from the stage's estimate in the builds of run 62.
+The flat insertion must stay within 640 ps, with 10 ps of margin and
+12 ps allowed for routing. The top's registers are aimed 12 ps behind
+the mean of the slice's registers (223.2 ps behind the pin), because routing brought their mean
 19 to 21 ps under the clock stage's estimate in runs 53 and 55, and so
 under the plan. The slices' paths into the top's registers gain those
 12 ps, and the top's paths into the slices lose them. In run 57 the

@@ -119,36 +119,36 @@ the OCV derates, from the final clock reports of both levels.
 ================================ ======= ======= ======= ======= ======= =======
 sinks                            SS min  SS max  SS mean FF min  FF max  FF mean
 ================================ ======= ======= ======= ======= ======= =======
-top registers (1,580)            573.4   602.0   591.1   317.8   341.1   331.0
-slice clock pins (8)             359.0   369.8           200.2   206.3
-slice registers behind the pin   204.6   229.8   217.2   112.1   126.7   119.8
+top registers (1,580)            572.0   592.5   583.0   318.0   331.1   324.7
+slice clock pins (8)             359.2   376.4           200.9   214.9
+slice registers behind the pin   213.3   235.1   223.2   114.1   130.0   122.2
 ================================ ======= ======= ======= ======= ======= =======
 
-The figures are in ps. On the estimated wires of the clock tree stage,
-the top's registers were at 592.4 to 619.0 ps (mean 605.5 ps), the slice
-pins at 371.7 to 378.4 ps, and the flat range at 576.3 to 619.0 ps at
-SS, as the stage's plan report gives them. The project's flat clock
-check, which links both routed levels and removes the derates, gives
-the latest arrivals below.
+The figures are in ps, for release 1.3 at 909 ps. The clock stage's
+plan is 580 to 640 ps for the top's registers and 355 to 385 ps for the
+slice pins, with the slice's mean at most 235 ps (floorplan document,
+section 3.8). The project's flat clock check, which links both routed
+levels and removes the derates, gives the latest arrivals below.
 
 =========== ====== ============================== ================ ===========
 clock       corner sinks                          range (ps)       skew (ps)
 =========== ====== ============================== ================ ===========
-core_clk    SS     21,028 register and macro pins 566.7 to 614.6   47.9
-core_clk    FF     21,028 register and macro pins 313.1 to 346.9   33.8
-reg_clk     SS     55 registers                   92.5 to 96.5     4.0
-reg_clk     FF     55 registers                   54.3 to 57.9     3.5
+core_clk    SS     21,028 register and macro pins 570.7 to 619.9   49.3
+core_clk    FF     21,028 register and macro pins 314.6 to 349.9   35.3
+reg_clk     SS     55 registers                   115.7 to 118.6   2.9
+reg_clk     FF     55 registers                   69.2 to 72.8     3.6
 =========== ====== ============================== ================ ===========
 
-The insertion at the ``clk`` port is therefore 566.7 to 614.6 ps at SS
-and 313.1 to 346.9 ps at FF, within the block's 640 ps (floorplan
-document, section 3.8), and these are the ranges to balance rename and
-the execution cluster against. The top's registers sit 12 ps behind
+The insertion at the ``clk`` port is therefore 570.7 to 619.9 ps at SS
+and 314.6 to 349.9 ps at FF, within the block's 640 ps, and these are
+the ranges to balance rename and the execution cluster against at the
+1.10 GHz grade. Release 1.2 (952 ps, run 59) gave 566.7 to 614.6 ps at
+SS and 313.1 to 346.9 ps at FF. The top's registers sit 12 ps behind
 the slices' registers, so that their routed mean stays inside the
-plan's 580 to 640 ps. The ECO changed none of the 154 clock tree cells
-and moved no flop. Its flat figures are the same as the base's, and its
-top registers have a mean of 591.3 ps at SS. The figures are those of
-run 57.
+plan. The ECO changed none of the 166 clock tree cells and moved no
+flop. Its flat figures are the same as the base's, and its top
+registers have a mean of 583.2 ps at SS. The figures are those of runs
+62 and 65, and the clean build of run 66 gives the same layouts.
 
 4 Resets
 ========
