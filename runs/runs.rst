@@ -51,7 +51,9 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 57 LVT-first repair, top lead   final        43.7   0        10.6   -        0   2,003
 59 make signoff, release 1.2    sign-off     49.4   0        9.8    -        0   1,885
 60 release runs of run 59       sign-off     49.4   0        9.8    -        0   1,885
-64 CI timed, 909 ps period     sign-off     -5.7   -5.7     9.7    -        0   2,012
+62 layout at 909 ps, top        final        36.9   0        10.1   -        0   2,314
+64 CI timed, 909 ps period      sign-off     -5.7   -5.7     9.7    -        0   2,012
+65 ECO at 909 ps                ECO          36.9   0        10.1   -        0   -
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -82,6 +84,8 @@ runs/signoff.csv now holds the figures of run 59. Runs 61 and 63
 checked mutants formally and have no row. Row 64 gives the top's routed
 figures from the build that timed CI at the 909 ps period, where the
 slice missed setup by 43.3 ps.
+Rows 62 and 65 give the layout's own final report of the top of
+release 1.3 at 909 ps, base and ECO revision.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
