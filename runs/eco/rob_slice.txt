@@ -1,16 +1,16 @@
 # Excerpt of the changed-instance report of the ECO of rob_slice, copied by make excerpts
-# from build/eco/rob_slice/changes.rpt on commit 1233317.
+# from build/eco/rob_slice/changes.rpt on commit a81e8c0.
 Changed instances of rob_slice, ECO revision against the routed base
 
-instances of the base (no fill)    24118
+instances of the base (no fill)    25096
 cells added                        0
 cells removed                      0
 cells resized                      0
 cells moved                        0
-added, resized or moved            0 of 24118 (0.00%, limit 2%)
+added, resized or moved            0 of 25096 (0.00%, limit 2%)
 fill and decap cells               0 added, 0 removed
 ports moved                        0
-clock tree cells                   0 of 240 changed
+clock tree cells                   0 of 239 changed
 flops                              0 of 2570 moved, 0 added
 
 Instances
@@ -21,7 +21,7 @@ port                     shape before                             shape after
 
 Clock tree cells (name, cell, place, orientation) against the base
 Clock tree cells (name, cell, place, orientation) against the base
-  all 240 unchanged
+  all 239 unchanged
 
 Flop places against the base
   all 2570 unchanged
