@@ -213,7 +213,12 @@ level                 power 1.2 power 1.1 power 1.0 drop 1.2      drop 1.0
 ``rob`` (whole block) 187.29    189.15    211.92    1.76%, 1.37%  1.98%, 1.54%
 ===================== ========= ========= ========= ============= =============
 
-The drop of release 1.1 is that of release 1.2. Of the slice's 22.00 mW,
+Release 1.3 (run 66, commit a81e8c0, 909 ps) gives 22.61 mW a slice,
+with a drop of 0.95% on VDD and 0.96% on VSS. Its block power and the
+top's drop at 909 ps were not measured by sign-off in that run, whose
+whole runs of the top had not ended, so the block's figures above stay
+those of release 1.2 at 952 ps. The drop of release 1.1 is that of
+release 1.2. Of the slice's 22.00 mW,
 5.4 mW is its two register files and 12.0 mW the 6 mW a macro that
 sign-off adds for each of them. The top's own cells take 11.3 mW.
 Release 1.1 reads the fault register file only for a group of kind 10

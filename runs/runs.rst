@@ -54,6 +54,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 62 layout at 909 ps, top        final        36.9   0        10.1   -        0   2,314
 64 CI timed, 909 ps period      sign-off     -5.7   -5.7     9.7    -        0   2,012
 65 ECO at 909 ps                ECO          36.9   0        10.1   -        0   -
+66 make signoff 1.3, slice      sign-off     20.4   0        9.0    -        0   3,306
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -85,7 +86,9 @@ checked mutants formally and have no row. Row 64 gives the top's routed
 figures from the build that timed CI at the 909 ps period, where the
 slice missed setup by 43.3 ps.
 Rows 62 and 65 give the layout's own final report of the top of
-release 1.3 at 909 ps, base and ECO revision.
+release 1.3 at 909 ps, base and ECO revision. Row 66 gives sign-off's
+figures of the slice, whose whole run was the only one of run 66 to end
+in the session.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
