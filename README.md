@@ -22,10 +22,10 @@ a81e8c0 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
 outlines, clocks, modes, port names and port budgets of release 1.2
 and every other target of it, the power goals included. Both levels of both
 revisions were rebuilt from a clean checkout by `make signoff` (run
-66), whose whole runs had judged only the slice when the session
-stopped (OPEN: 27 passed, mutants open); the whole runs of the top and
-of the ECO revisions and the release runs are still to be made. What
-changed is the synthesis and layout:
+66). Of its whole runs only the slice's ended (OPEN: 27 passed, mutants
+open). The whole runs of the top and of the ECO revisions did not end
+in that build, and the release runs of release 1.3 are still to be
+made. What changed is the synthesis and layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
   and 30 ps of useful skew for its late completion inputs, and its
@@ -55,14 +55,14 @@ with its figure.
 
 Every port budget is a share of the period, while uncertainty, hold,
 insertion delay and skew limits are absolute, and the power is
-measured at 909 ps. Release 1.3 therefore also meets the timing
-targets of the 1.05 GHz grade, by the same arithmetic; it was not run
-at 952 ps, and its power at 952 ps was not measured. Release 1.2 stays
-the design closed and judged at 952 ps, built from its own commit.
+measured at 909 ps. By that arithmetic a layout that meets the timing
+targets at 909 ps also meets those of the 1.05 GHz grade, but release
+1.3 was not timed at 952 ps, and its power at 952 ps was not measured.
+Release 1.2 stays the design closed and judged at 952 ps, built from
+its own commit.
 
-Release 1.2 is the design of commit 1233317 (runs 59 and 60), and a
-clean `make signoff` of commit 46fa440 (its records) ends OPEN at all
-four configurations. Release 1.1 is the design of commit c654376 (runs
+Release 1.2 is the design of commit 1233317 (runs 59 and 60), and its
+records are at commit 46fa440. Release 1.1 is the design of commit c654376 (runs
 55 and 56) and rebuilds from commit ac5d342, and release 1.0 is the
 design of commit 240d4d2 (runs 50 and 51) and rebuilds from commit
 c3a9c3f. All three now fail the lock check, whose limits give the core
@@ -139,8 +139,7 @@ slice's two revisions have the same layout and the same figures.
 The verdicts of release 1.3's whole runs are given below. The release
 runs of release 1.3 were not made in this session. Release 1.2's whole
 runs (run 59) and release runs (run 60) all ended OPEN or FAIL on the
-mutant share, and a clean build of its records' commit 46fa440 ends
-OPEN at every configuration.
+mutant share.
 
 | configuration | whole run, run 66 | release run |
 |---|---|---|
