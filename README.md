@@ -233,7 +233,9 @@ folder `build/` may be a link to a cache folder.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
   the ECO configuration's 50% entries, so its `sdc` check passes on the
-  base's constraints (runs 47, 50 and 55; not tried again at 909 ps, since the ECO configuration's sdc check of run 66 had not run when the session stopped). The project's check `port_budget`
+  base's constraints (runs 47, 50 and 55, and again at 909 ps on the
+  base of run 62, where the check passes with the ECO's budgets left at
+  40%). The project's check `port_budget`
   holds the ECO revision's constraints to 50% in its place.
 - Sign-off limit (pending row `eco_frozen_start`): sign-off's layout
   tool cannot read the project's routed databases (schema revision
