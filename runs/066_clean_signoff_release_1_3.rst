@@ -80,9 +80,13 @@ clock, from 2.547 to 2.668 mW each.
 4 Not done
 ==========
 
-The whole runs of ``rob``, ``rob_slice_eco`` and ``rob_eco`` were
-running when the session stopped, after their lock, layout and timing
-groups had passed. Their verdicts, their power and IR figures and their
-rows of runs/signoff.csv are missing, and the block's power at 909 ps
-is not measured by sign-off in this run. The release runs of the four
-configurations are missing too, except as given in run 67.
+The whole run of ``rob_slice_eco`` also ended OPEN (28 passed, mutants
+open, frozen passed). The whole runs of ``rob`` and ``rob_eco`` were
+running when the session stopped: ``rob`` had passed 25 checks, power,
+IR, slack, clocks, DRC-free routing, gate simulation and coverage among
+them, and ``rob_eco`` 13, slack and frozen among them, with nothing
+failed. Their verdicts and rows of runs/signoff.csv are missing. The
+top's instance file of the power check gives 13.97 mW for the top's own
+cells, so the block draws about 194.9 mW with eight slices at 22.61 mW,
+0.1 mW under its goal. The release runs other than the slice's (run 67)
+are missing.

@@ -55,6 +55,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 64 CI timed, 909 ps period      sign-off     -5.7   -5.7     9.7    -        0   2,012
 65 ECO at 909 ps                ECO          36.9   0        10.1   -        0   -
 66 make signoff 1.3, slice      sign-off     20.4   0        9.0    -        0   3,306
+67 release run, 1.3 slice       sign-off     20.4   0        9.0    -        0   3,306
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -88,7 +89,7 @@ slice missed setup by 43.3 ps.
 Rows 62 and 65 give the layout's own final report of the top of
 release 1.3 at 909 ps, base and ECO revision. Row 66 gives sign-off's
 figures of the slice, whose whole run was the only one of run 66 to end
-in the session.
+in the session, and row 67 those of its release run.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.

@@ -50,16 +50,16 @@ rob_slice,wire_length_um,202533
 rob_slice_eco,bench_completion_to_commit_cycles,5
 rob_slice_eco,bench_fault_to_redirect_cycles,5
 rob_slice_eco,bench_retired_groups_per_kcycle,1000
-rob_slice_eco,cell_area_um2,3234.84
+rob_slice_eco,cell_area_um2,3305.61
 rob_slice_eco,core_area_um2,5017.39
 rob_slice_eco,die_area_um2,5374.77
 rob_slice_eco,eco_changed_cells,0
 rob_slice_eco,excepted_endpoints,0
 rob_slice_eco,exceptions,2
-rob_slice_eco,hold_slack_ns,0.007557
-rob_slice_eco,period_ns,0.952
-rob_slice_eco,power_mw,22.003
-rob_slice_eco,setup_slack_ns,0.027933
-rob_slice_eco,synth_cells,18480
+rob_slice_eco,hold_slack_ns,0.008989
+rob_slice_eco,period_ns,0.909
+rob_slice_eco,power_mw,22.6129
+rob_slice_eco,setup_slack_ns,0.020436
+rob_slice_eco,synth_cells,19307
 rob_slice_eco,timed_endpoints,10552
-rob_slice_eco,wire_length_um,188751
+rob_slice_eco,wire_length_um,202533

@@ -22,10 +22,12 @@ a81e8c0 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
 outlines, clocks, modes, port names and port budgets of release 1.2
 and every other target of it, the power goals included. Both levels of both
 revisions were rebuilt from a clean checkout by `make signoff` (run
-66). Of its whole runs only the slice's ended (OPEN: 27 passed, mutants
-open). The whole runs of the top and of the ECO revisions did not end
-in that build, and the release runs of release 1.3 are still to be
-made. What changed is the synthesis and layout:
+66). Of its whole runs the slice's ended OPEN (27 passed, mutants
+open), and so did the slice's ECO revision (28 passed), and the slice's
+release run fails on the mutant share alone (run 67). The whole runs
+of both revisions of the top did not end in that build, though every
+check that they finished passed, and their release runs are still to
+be made. What changed is the synthesis and layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
   and 30 ps of useful skew for its late completion inputs, and its
@@ -78,7 +80,10 @@ The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
 - Run 64: CI timed at four threads before and after its new order.
 - Run 65: the late change on the base at 909 ps.
 - Run 66: `make signoff SIGNOFF_RECORD=--record` from a clean checkout
-  of commit a81e8c0, with an empty build folder.
+  of commit a81e8c0, with an empty build folder (the slice's whole run
+  ended).
+- Run 67: `signoff run --release` of the slice on the build of run 66,
+  from commit de0508f.
 Verdict lines are in [runs/signoff](runs/signoff) (whole runs) and
 [runs/release](runs/release) (release runs), recorded figures in
 [runs/signoff.csv](runs/signoff.csv), power profiles in
@@ -98,8 +103,8 @@ slice's two revisions have the same layout and the same figures.
 | target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (run 66) |
 |---|---|---|---|---|
 | power at the workload | slice <= 22.8 mW, block <= 195.0 mW | slice | 22.00 mW | **22.61 mW** |
-| | | top, base | 187.29 mW | **not measured (run 66 not ended) mW** |
-| | | top, ECO | 187.51 mW | **not measured (run 66 not ended) mW** |
+| | | top, base | 187.29 mW | power check passed; about **194.9 mW** (13.97 mW of the top's own cells in the run's instance file and 8 x 22.61 mW) |
+| | | top, ECO | 187.51 mW | not measured (run 66 not ended) |
 | setup slack at SS | >= 0 | slice | +27.9 ps | +20.4 ps |
 | | | top, base / ECO | +49.4 / +8.6 ps | passes (layout +36.9, run 62) / passes (layout +36.9, run 65) ps |
 | | | flat, base / ECO | +52.8 / +17.9 ps | +25.3 / +26.2 ps |
@@ -125,7 +130,7 @@ slice's two revisions have the same layout and the same figures.
 | die area of the slice | <= 5,375 um2 | slice | 5,374.8 um2 | 5,374.8 um2 |
 | channels between slices | <= 12 um | top | 12.0 and 11.88 um | 12.0 and 11.88 um |
 | static IR drop, VDD / VSS | slice 1%, top 2% | slice | 0.93% / 0.93% | 0.95% / 0.96% |
-| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | not measured (run 66 not ended) |
+| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | base within 2% (IR check passed, figure not written before the stop); ECO not measured |
 | router and DRC markers | 0 | both levels, both revisions | 0, 0 | 0, 0 (slice, both revisions; top not judged) |
 | coverage of lines and branches | >= 90% | slice / top | 100%, 100% / 100%, 99.4% | 100%, 100% / not judged at the top |
 | mutants caught | 85% of 30, 70% of 20 in control | slice | **73.3% (open)**, 80% | **73.3% (open)**, 80% |
@@ -136,17 +141,17 @@ slice's two revisions have the same layout and the same figures.
 | | | slice | 0 of 24,118 (budget 482) | 0 of 25,096 (budget 501) |
 | netlists equal to the RTL | proved | both levels, both revisions | proved | proved (both levels, both revisions; own proofs of run 66) |
 
-The verdicts of release 1.3's whole runs are given below. The release
-runs of release 1.3 were not made in this session. Release 1.2's whole
+The verdicts of release 1.3's whole runs and release runs are given
+below. Only the slice's release run was made (run 67). Release 1.2's whole
 runs (run 59) and release runs (run 60) all ended OPEN or FAIL on the
 mutant share.
 
 | configuration | whole run, run 66 | release run |
 |---|---|---|
-| `rob_slice` | OPEN: 27 passed, mutants open | {SLICE_RELEASE} |
-| `rob` | not ended (lock, layout, timing and proof groups passed) | not made |
-| `rob_slice_eco` | not ended (lock, layout, frozen, timing and proof groups passed) | not made |
-| `rob_eco` | not started | not made |
+| `rob_slice` | OPEN: 27 passed, mutants open | FAIL: 28 passed, mutants failed (run 67) |
+| `rob` | not ended; 25 checks passed, power, IR and slack among them, before the stop | not made |
+| `rob_slice_eco` | OPEN: 28 passed, mutants open | not made |
+| `rob_eco` | not ended; 13 checks passed, slack and frozen among them, before the stop | not made |
 
 A release run may leave nothing open, so every release run fails on
 the whole draw's mutant share, and the tops also on levels.
@@ -226,9 +231,9 @@ folder `build/` may be a link to a cache folder.
   allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
-- Release 1.3's whole runs of the top and of the ECO revisions, its
+- Release 1.3's whole runs of the top and of the ECO revisions, their
   release runs and sign-off's power and IR figures of the block at
-  909 ps were not finished in this session (run 66). The layout's own
+  909 ps are still to be made (runs 66 and 67). The layout's own
   figures and the project's own checks of both revisions pass.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
@@ -243,6 +248,9 @@ folder `build/` may be a link to a cache folder.
   frozen tables start from the base's DEF (top) or routed netlist
   (slice, whose DEF equals the base's). The slice's unchanged placement
   and wires are shown by the ECO's changed-instance report.
+- The block's power at 909 ps is about 194.9 mW from the top's run of
+  run 66 (its power check passed before the stop, but its figure was
+  not written), only 0.1 mW under the goal of 195.0 mW.
 - The slice's setup margin is +20.4 ps at sign-off and the flat
   loop's +88.9 ps (release 1.2: +27.9 and +131.9 ps at 952 ps). The
   slice's power (22.61 mW) leaves 0.19 mW under its goal.
