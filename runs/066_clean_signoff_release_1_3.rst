@@ -83,7 +83,7 @@ clock, from 2.547 to 2.668 mW each.
 The whole run of ``rob_slice_eco`` also ended OPEN (28 passed, mutants
 open, frozen passed). The whole runs of ``rob`` and ``rob_eco`` were
 running when the session stopped: ``rob`` had passed 25 checks, power,
-IR, slack, clocks, DRC-free routing, gate simulation and coverage among
+IR, slack, clocks, routing, gate simulation and coverage among
 them, and ``rob_eco`` 13, slack and frozen among them, with nothing
 failed. Their verdicts and rows of runs/signoff.csv are missing. The
 top's instance file of the power check gives 13.97 mW for the top's own
