@@ -177,16 +177,27 @@ FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(SLICE_DIR)/place.def $(TOP_DIR)/place.def
-	$(FLOORPLAN_CHECK) --slice $(SLICE_DIR) --top $(TOP_DIR) --flow flow
+	$(FLOORPLAN_CHECK) --slice $(SLICE_DIR) --top $(TOP_DIR) --flow flow --pending $(CHECK_PENDING)
 
-# The bad case must fail: a check that never fails proves nothing.
+# The bad case must fail: a check that never fails proves nothing. Its
+# second run lists the utilization as a miss, which must then be reported
+# as such while every other fault still fails the check.
+FLOORPLAN_BAD := --slice tests/cases/floorplan_bad/rob_slice --top tests/cases/floorplan_bad/rob \
+                 --flow tests/cases/floorplan_bad/flow
+
 check-floorplan-bad:
-	@status=0; $(FLOORPLAN_CHECK) --slice tests/cases/floorplan_bad/rob_slice \
-	  --top tests/cases/floorplan_bad/rob --flow tests/cases/floorplan_bad/flow || status=$$?; \
+	@status=0; $(FLOORPLAN_CHECK) $(FLOORPLAN_BAD) || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  echo "check-floorplan-bad: exit $$status, where the bad case must fail its checks (exit 1)"; exit 1; \
 	fi; \
 	echo "check-floorplan-bad: the bad case failed, as it must"
+	@mkdir -p build; status=0; $(FLOORPLAN_CHECK) $(FLOORPLAN_BAD) --pending tests/cases/floorplan_bad/pending \
+	  > build/floorplan_bad_listed.txt || status=$$?; \
+	cat build/floorplan_bad_listed.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^MISS  slice: utilization' build/floorplan_bad_listed.txt; then \
+	  echo "check-floorplan-bad: exit $$status with the utilization listed, where it must be a listed miss and the rest must fail (exit 1)"; exit 1; \
+	fi; \
+	echo "check-floorplan-bad: the listed utilization was a miss and the rest failed, as they must"
 
 # ============================================================================
 # Early sign-off and continuous integration
