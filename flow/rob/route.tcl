@@ -84,6 +84,54 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_setup_lvt_first -setup_margin $setup_margin
+
+# Cells with slack beyond the margin give it back for power, as in the
+# slice. The clock gates are kept, because slower gates would raise the
+# insertion delay.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
+
+# The flush mask reaches the far slices over the longest wires of the
+# top, and detailed routing made them up to 40 ps slower than the global
+# routes on which the recovery had judged them, so the cells between the
+# mask registers and the slice pins keep their repaired sizes.
+set flush_nets {}
+foreach inst [$block getInsts] {
+  if {[string match u_flush_mask.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend flush_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set flush_cells {}
+while {[llength $flush_nets]} {
+  set net [lindex $flush_nets end]
+  set flush_nets [lrange $flush_nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend flush_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend flush_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "route: [llength $flush_cells] flush mask cells kept from power recovery"
+
+repair_timing -recover_power 100 -setup_margin [expr {$setup_margin + 5.0}]
+foreach inst $flush_cells {
+  $inst setDoNotTouch 0
+}
+unset_dont_touch $clock_gates
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
