@@ -55,6 +55,23 @@ The rise from 62.1% to 71.0% is the scan flops (SDFH in place of DFFHQN,
 buffers of timing repair. The clock tree and the hold buffers add the
 rest. Fill and decap cells are not counted.
 
+The outline was fixed at RTL freeze and is kept at every period. The
+synthesized netlists of the later releases fill it as given below.
+
+=========================== =============== ================ ===========
+release                     period          synthesized      utilization
+=========================== =============== ================ ===========
+1.2                         952 ps          2564.2 um2       62.3%
+1.3                         909 ps          2647.0 um2       63.9%
+=========================== =============== ================ ===========
+
+At 909 ps the slice is synthesized with a price on switching power,
+which keeps it under its power goal and costs 1.2 points of utilization
+against the plain synthesis (62.7%, but 22.94 mW a slice). The 63.9% lies
+outside the floorplan check's 1 point around the target, so it stands
+as a listed miss (run 68). The placed utilization at 909 ps is 72.9%,
+and the slice routes with no marker.
+
 2.2 Macros
 ----------
 
