@@ -1,13 +1,13 @@
 # Excerpt of the changed-instance report of the ECO of rob, copied by make excerpts
-# from build/eco/rob/changes.rpt on commit a81e8c0.
+# from build/eco/rob/changes.rpt on commit 44d251d.
 Changed instances of rob, ECO revision against the routed base
 
-instances of the base (no fill)    20871
+instances of the base (no fill)    18823
 cells added                        0
 cells removed                      0
 cells resized                      0
 cells moved                        0
-added, resized or moved            0 of 20871 (0.00%, limit 2%)
+added, resized or moved            0 of 18823 (0.00%, limit 2%)
 fill and decap cells               0 added, 0 removed
 ports moved                        190
 clock tree cells                   0 of 166 changed
@@ -26,8 +26,8 @@ commit_checkpoint[4]     M7 47.744 354.171 47.776 354.240         M4 0.000 343.1
 commit_checkpoint[5]     M5 47.664 354.156 47.688 354.240         M4 0.000 343.008 0.084 343.032
 commit_mapping[0]        M7 47.616 354.171 47.648 354.240         M4 0.000 343.392 0.084 343.416
 commit_mapping[1]        M5 42.672 354.156 42.696 354.240         M4 0.000 347.952 0.084 347.976
-commit_mapping[2]        M5 42.096 354.156 42.120 354.240         M4 0.000 348.720 0.084 348.744
-commit_mapping[3]        M7 41.472 354.171 41.504 354.240         M4 0.000 349.536 0.084 349.560
+commit_mapping[2]        M5 42.096 354.156 42.120 354.240         M4 0.000 348.912 0.084 348.936
+commit_mapping[3]        M7 41.472 354.171 41.504 354.240         M4 0.000 349.488 0.084 349.512
 Clock tree cells (name, cell, place, orientation) against the base
   all 166 unchanged
 
