@@ -188,22 +188,22 @@ Q4   high     The top's control mutants fail (55% of     The flush run sweeps ev
               that is already in the fault macro when    1 to 4 edges before the entering edge, from  make signoff
               its group enters the window in slots 3, 5  each record port, with the word holding an
               and 6.                                     earlier or a flushed group's record.
-V1   medium   The power goal was turned into energy per  The goals stay in mW (22.8 a slice, 195.0    power at the workload of the slice's
+V1   medium   The power goal was turned into energy per  The goals stay in mW (22.8 a slice, 195.0    power at the workload of each level's
               cycle at 952 ps. Sign-off adds 6 mW per    for the block). The slice is synthesized     whole run at 909 ps with its power
-              register file whatever the clock, so the   with a price on switching power, and its     profile beside release 1.2's (run 66);
-              bound allowed a slice 23.87 mW at 909 ps,  layout prices power with random inputs and   the block's, which run 66 did not reach,
-              5% more energy per cycle in its cells and  gives slack beyond its margin back for       is still to be measured
-              1.01% of drop against its 1.0% share.      power.
+              register file whatever the clock, so the   with a price on switching power, and its     profile beside release 1.2's (runs 66 and
+              bound allowed a slice 23.87 mW at 909 ps,  layout prices power with random inputs and   68)
+              5% more energy per cycle in its cells and  gives slack beyond its margin back for
+              1.01% of drop against its 1.0% share.      power, as the top's route stage does.
 V2   medium   At 50% of 909 ps the late change's         The top's setup repair also reads the late   the ECO revision's timing at 909 ps with
               completion paths end at the enables of     change's completion budget and 10 ps, and    the record-gate enables by name, its
               the three fault-record clock gates, whose  inputs that reach a clock gate's enable get  changed-instance count and the own check
-              clock comes about 170 ps early. With the   a plain port buffer in place of the hold     ``port_budget`` at 50% (runs 65 and 66)
+              clock comes about 170 ps early. With the   a plain port buffer in place of the hold     ``port_budget`` at 50% (runs 65, 66 and 68)
               base's cells they miss by 64 to 84 ps, and delay cell. The ECO may resize the cells
               the ECO keeps clock cells and flops.       between a completion pin and its gate.
 V3   low      The insertion split did not add up: a      The slice's mean is at most 235 ps and its   flat insertion from the project's own
               slice at 250 ps spreads to about 263 ps,   clock pins sit at 355 to 385 ps. The clock   clock check at SS and FF, and the
               and with its pins at 370 ps and their      stages aim at 221 ps and 374 ps.             floorplan's ranges against the routed
-              spread the flat insertion reaches 643 ps.                                               ones (runs 62, 65 and 66)
+              spread the flat insertion reaches 643 ps.                                               ones (runs 62, 65, 66 and 68)
 ==== ======== ========================================== ============================================ ==========================================
 
 2 Points checked and found sound

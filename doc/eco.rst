@@ -75,10 +75,11 @@ At 909 ps the base's setup repair also reads the 50% completion budget
 and 10 ps of margin, with the same margin on the fault records, and the
 inputs that reach a clock gate's enable get a plain ``BUFx4f`` at the
 pin in place of the hold delay cell (run 62). On the base of release
-1.3 the three record-gate enables then keep +66.8, +72.7 and +81.4 ps at
-50% (``g_record[0]`` to ``[2]``), the worst completion register +48.6 ps
-and the worst commit output +95.4 ps after the ECO, at SS with one
-corner loaded, and the ECO resizes no cell (run 65). The tables of this
+1.3, whose route stage also gives slack beyond its margin back for
+power, the three record-gate enables then keep +60.2, +69.5 and +61.0 ps
+at 50% (``g_record[0]`` to ``[2]``), the worst completion register
++48.6 ps and the worst commit output +71.4 ps after the ECO, at SS with
+one corner loaded, and the ECO resizes no cell (run 68). The tables of this
 section give the base of run 48 at 952 ps.
 
 3.1 Commit outputs
@@ -166,15 +167,15 @@ cells, the well taps, the tie cells and the hard instances (the eight
 slices at the top, the two register files in the slice). The budget of
 each level is 2% of that count, rounded down, and the goal
 ``eco_changed_cells`` of each ECO configuration carries the same number.
-The figures of release 1.3 (runs 65 and 66), release 1.2 (runs 57 and
+The figures of release 1.3 (runs 66 and 68), release 1.2 (runs 57 and
 59), release 1.1 (runs 54 and 55) and release 1.0 (run 48) are given
 below.
 
 ================================= ============ ============ ============ ============ ============ ============ ============ ============
 figure                            top, 1.3     slice, 1.3   top, 1.2     slice, 1.2   top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
 ================================= ============ ============ ============ ============ ============ ============ ============ ============
-instances of the base (no fill)   20,871       25,096       19,332       24,118       20,708       23,681       21,676       23,700
-2% of them                        417          501          386          482          414          473          433          474
+instances of the base (no fill)   18,823       25,096       19,332       24,118       20,708       23,681       21,676       23,700
+2% of them                        376          501          386          482          414          473          433          474
 cells added                       0            0            0            0            0            0            0            0
 cells resized                     0            0            6            0            6            0            5            0
 cells moved                       0            0            0            0            0            0            0            0

@@ -548,6 +548,14 @@ routes and updates them in place. The row under the notch's south edge
 holds no cell, because its ground rail lies on the die edge, where the
 grid puts no via.
 
+In the second repair, cells with setup slack beyond 15 ps give it back
+for power, as in the slice. At 909 ps this took the top's own cells
+from 13.97 to 11.30 mW and its SLVT share from 19.8% to 11.9% (run 68).
+The cells between the flush-mask registers and the slice pins keep
+their repaired sizes. The recovery judges cells on the global routes,
+and without that rule the mask to the two far slices of the west leg
+missed setup by 25.6 ps after detailed routing.
+
 Holding the loop, pointers and flush mask at the inner corner was tried
 and gave twice the congestion, because the flush mask and the slices'
 retire outputs then crossed the vertical channel twice. The global route

@@ -119,8 +119,8 @@ the OCV derates, from the final clock reports of both levels.
 ================================ ======= ======= ======= ======= ======= =======
 sinks                            SS min  SS max  SS mean FF min  FF max  FF mean
 ================================ ======= ======= ======= ======= ======= =======
-top registers (1,580)            572.0   592.5   583.0   318.0   331.1   324.7
-slice clock pins (8)             359.2   376.4           200.9   214.9
+top registers (1,580)            573.0   593.4   584.8   319.4   334.6   326.1
+slice clock pins (8)             364.0   365.7           198.3   204.5
 slice registers behind the pin   213.3   235.1   223.2   114.1   130.0   122.2
 ================================ ======= ======= ======= ======= ======= =======
 
@@ -133,22 +133,23 @@ levels and removes the derates, gives the latest arrivals below.
 =========== ====== ============================== ================ ===========
 clock       corner sinks                          range (ps)       skew (ps)
 =========== ====== ============================== ================ ===========
-core_clk    SS     21,028 register and macro pins 570.7 to 619.9   49.3
-core_clk    FF     21,028 register and macro pins 314.6 to 349.9   35.3
-reg_clk     SS     55 registers                   115.7 to 118.6   2.9
-reg_clk     FF     55 registers                   69.2 to 72.8     3.6
+core_clk    SS     21,028 register and macro pins 572.6 to 613.7   41.1
+core_clk    FF     21,028 register and macro pins 312.7 to 341.9   29.2
+reg_clk     SS     55 registers                   115.4 to 118.1   2.7
+reg_clk     FF     55 registers                   69.1 to 72.5     3.4
 =========== ====== ============================== ================ ===========
 
-The insertion at the ``clk`` port is therefore 570.7 to 619.9 ps at SS
-and 314.6 to 349.9 ps at FF, within the block's 640 ps, and these are
+The insertion at the ``clk`` port is therefore 572.6 to 613.7 ps at SS
+and 312.7 to 341.9 ps at FF, within the block's 640 ps, and these are
 the ranges to balance rename and the execution cluster against at the
 1.10 GHz grade. Release 1.2 (952 ps, run 59) gave 566.7 to 614.6 ps at
 SS and 313.1 to 346.9 ps at FF. The top's registers sit 12 ps behind
 the slices' registers, so that their routed mean stays inside the
 plan. The ECO changed none of the 166 clock tree cells and moved no
 flop. Its flat figures are the same as the base's, and its top
-registers have a mean of 583.2 ps at SS. The figures are those of runs
-62 and 65, and the clean build of run 66 gives the same layouts.
+registers have a mean of 585.0 ps at SS. The figures are those of the
+slice of run 66 and of the top of run 68, whose route stage gives slack
+back for power and left the tree's cells as they were.
 
 4 Resets
 ========
@@ -200,27 +201,27 @@ supply pins are its M9 straps, fed at the feed points of the floorplan
 document, section 3.5. Each slice has its supply pins on M6, joined to
 the top's mesh through M7. The power at the testbench's workload and
 the static drop at the typical corner (0.7 V) of the releases are
-given below, from run 59 (release 1.2, commit 1233317), run 55 (release
-1.1, commit c654376) and run 50 (release 1.0, commit 240d4d2). Every
-figure that includes the register files rests on their typical-only
-model and is an estimate.
+given below, from runs 66 and 68 (release 1.3 at 909 ps, commit
+a27c9a2), run 59 (release 1.2, commit 1233317), run 55 (release 1.1,
+commit c654376) and run 50 (release 1.0, commit 240d4d2). Every figure
+that includes the register files rests on their typical-only model and
+is an estimate.
 
-===================== ========= ========= ========= ============= =============
-level                 power 1.2 power 1.1 power 1.0 drop 1.2      drop 1.0
-                      (mW)      (mW)      (mW)      VDD, VSS      VDD, VSS
-===================== ========= ========= ========= ============= =============
-``rob_slice``         22.00     22.05     24.81     0.93%, 0.93%  0.93%, 0.93%
-``rob`` (whole block) 187.29    189.15    211.92    1.76%, 1.37%  1.98%, 1.54%
-===================== ========= ========= ========= ============= =============
+===================== ========= ========= ========= ========= ============= ============= =============
+level                 power 1.3 power 1.2 power 1.1 power 1.0 drop 1.3      drop 1.2      drop 1.0
+                      (mW)      (mW)      (mW)      (mW)      VDD, VSS      VDD, VSS      VDD, VSS
+===================== ========= ========= ========= ========= ============= ============= =============
+``rob_slice``         22.61     22.00     22.05     24.81     0.95%, 0.96%  0.93%, 0.93%  0.93%, 0.93%
+``rob`` (whole block) 192.20    187.29    189.15    211.92    1.80%, 1.40%  1.76%, 1.37%  1.98%, 1.54%
+===================== ========= ========= ========= ========= ============= ============= =============
 
-Release 1.3 (run 66, commit a81e8c0, 909 ps) gives 22.61 mW a slice,
-with a drop of 0.95% on VDD and 0.96% on VSS. Its block power and the
-top's drop at 909 ps were not measured by sign-off in that run, whose
-whole runs of the top had not ended, so the block's figures above stay
-those of release 1.2 at 952 ps. The drop of release 1.1 is that of
-release 1.2. Of the slice's 22.00 mW,
+The ECO revision of release 1.3 draws 192.43 mW, because its commit
+nets to the west edge are longer. The drop of release 1.1 is that of
+release 1.2. Of the slice's 22.00 mW in release 1.2,
 5.4 mW is its two register files and 12.0 mW the 6 mW a macro that
-sign-off adds for each of them. The top's own cells take 11.3 mW.
+sign-off adds for each of them. The top's own cells take 11.3 mW in
+release 1.2 and 11.30 mW in release 1.3, whose route stage gives slack
+back for power.
 Release 1.1 reads the fault register file only for a group of kind 10
 (specification section 11.1), and release 1.2 has fewer and slower
 cells after the LVT-first repair (run 57). The static IR-drop limit of
@@ -235,8 +236,9 @@ the parent grid must provide the following.
   rail, each a 16 um landing that covers three straps of its rail.
   Fewer points, or points moved off the positions' columns, void the
   figures above.
-* It carries 268 mA a rail at the workload (187.29 mW at 0.7 V), 303 mA
-  in release 1.0. Each slice position draws 31.4 mA through its five
+* It carries 275 mA a rail at the workload of release 1.3 (192.20 mW
+  at 0.7 V), 268 mA in release 1.2 and 303 mA in release 1.0. In
+  release 1.2 each slice position draws 31.4 mA through its five
   points of a rail (6.3 mA a point on average), and the top logic's
   position 16.1 mA (3.2 mA a point). These shares follow from the
   loads, not from the solver, which reports a largest branch current of

@@ -56,6 +56,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 65 ECO at 909 ps                ECO          36.9   0        10.1   -        0   -
 66 make signoff 1.3, slice      sign-off     20.4   0        9.0    -        0   3,306
 67 release run, 1.3 slice       sign-off     20.4   0        9.0    -        0   3,306
+68 whole runs 1.3, top         sign-off     22.7   0        10.0   -        0   1,721
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -89,7 +90,11 @@ slice missed setup by 43.3 ps.
 Rows 62 and 65 give the layout's own final report of the top of
 release 1.3 at 909 ps, base and ECO revision. Row 66 gives sign-off's
 figures of the slice, whose whole run was the only one of run 66 to end
-in the session, and row 67 those of its release run.
+in the session, and row 67 those of its release run. Row 68 gives
+sign-off's figures of the top of release 1.3, whose route stage gives
+slack back for power, on the build of run 66; runs/signoff.csv holds
+the figures of run 66 for the slice's two revisions and of run 68 for
+the top's two revisions.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
