@@ -205,3 +205,35 @@ fresh clone with an empty home folder on commit 974f442, in 39 minutes
 at three jobs beside the two whole runs of section 3, and on commit
 44d251d, in 37 minutes at two jobs beside the two whole runs of
 section 5.
+
+7 Release runs
+==============
+
+``signoff run --release`` was made on the slice's ECO revision, on the
+build of run 66 from commit 699e4cc, and on both revisions of the top,
+on the build of section 5 from commit 8354713, which holds the rows
+that section 5 recorded. The verdict lines are in runs/release:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rob_slice_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL rob (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL rob_eco (not signed off): 29 passed; failed: mutants, levels; not applicable: antenna, rebuilt, faults
+
+The release bars leave nothing open, so the mutant share of the whole
+draw fails at every configuration, and the levels check at the tops,
+as in release 1.2 (run 60). The record check passes at all three (18,
+18 and 19 figures within 2% of the recorded rows). With the slice's
+release run of run 67, every configuration of release 1.3 has had its
+release run.
+
+8 Not done
+==========
+
+No whole ``make signoff`` was run from a clean checkout of the final
+commit. The slice's two whole runs are those of run 66's clean build,
+whose slice the final commit keeps, and the top's were made on a copy
+of that build in which the top's route stage and what follows it were
+redone. The clean build of section 6 repeats those layouts, but
+sign-off did not run on it.
+

@@ -94,7 +94,8 @@ in the session, and row 67 those of its release run. Row 68 gives
 sign-off's figures of the top of release 1.3, whose route stage gives
 slack back for power, on the build of run 66; runs/signoff.csv holds
 the figures of run 66 for the slice's two revisions and of run 68 for
-the top's two revisions.
+the top's two revisions, and runs/release the verdict lines of the
+release runs of release 1.3 (runs 67 and 68).
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.

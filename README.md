@@ -18,31 +18,42 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 ## Status
 
 **Release 1.3 is not signed off.** Release 1.3 is the design of commit
-a81e8c0 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
+a27c9a2 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
 outlines, clocks, modes, port names and port budgets of release 1.2
-and every other target of it, the power goals included. Both levels of both
-revisions were rebuilt from a clean checkout by `make signoff` (run
-66). Of its whole runs the slice's ended OPEN (27 passed, mutants
-open), and so did the slice's ECO revision (28 passed), and the slice's
-release run fails on the mutant share alone (run 67). The whole runs
-of both revisions of the top did not end in that build, though every
-check that they finished passed, and their release runs are still to
-be made. What changed is the synthesis and layout:
+and every other target of it, the power goals included. Its slice is
+that of commit a81e8c0, which `make signoff` rebuilt from a clean
+checkout (run 66). Its top differs from a81e8c0 in one step: the route
+stage now gives setup slack beyond its margin back for power, as the
+slice's does, because the ECO revision of the a81e8c0 top drew 195.10 mW
+against the block's goal of 195.0 mW (run 68). The top of a27c9a2 was
+routed again on the build of run 66, and a clean build of the layouts
+from commit 44d251d in an empty build folder gave the same
+layouts, netlists and parasitics at both levels and in both revisions
+(run 68). Every whole run ends
+OPEN, on the mutant share and, at the tops, on the levels check that
+waits for the slice, and every release run fails on the mutant share
+and, at the tops, on levels (runs 67 and 68). What changed against release 1.2 is the
+synthesis and layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
   and 30 ps of useful skew for its late completion inputs, and its
   synthesis and repair price switching power, which keeps it at
   22.61 mW against its goal of 22.8 mW (run 62). The speed-only
   synthesis had spread the completion cause over 5,900 gate inputs and
-  taken the slice to 23.0 mW.
+  taken the slice to 23.0 mW. The power price costs utilization: the
+  synthesized slice fills 63.9% of the outline that was fixed at RTL
+  freeze, against the target of 62% (listed miss, run 68).
 - The top's setup repair also reads the late change's 50% completion
   budget and 10 ps, with the same margin on the fault records, and the
   inputs that reach a clock gate's enable get a plain port buffer. The
-  three fault-record gate enables of the late change then have +66.8
-  to +81.4 ps at 50%, and the ECO changes no instance (run 65).
+  three fault-record gate enables of the late change then have +60.2
+  to +69.5 ps at 50%, and the ECO changes no instance (run 68).
+- The top's route stage gives slack back for power, which takes the
+  top's own cells from 13.97 to 11.30 mW and its SLVT share from 19.8%
+  to 11.9% (run 68).
 - The slice's mean insertion stays under 235 ps and its clock pins
   inside 355 to 385 ps (design review V3), and the flat insertion is
-  619.9 ps.
+  613.7 ps.
 - `make formal` checks every surviving mutant at one solver step a
   cycle, with covers of each mutant's site and an unbounded engine that
   uses the input rules (run 63), and CI starts its longest job first
@@ -64,13 +75,16 @@ Release 1.2 stays the design closed and judged at 952 ps, built from
 its own commit.
 
 Release 1.2 is the design of commit 1233317 (runs 59 and 60), and its
-records are at commit 46fa440. Release 1.1 is the design of commit c654376 (runs
-55 and 56) and rebuilds from commit ac5d342, and release 1.0 is the
-design of commit 240d4d2 (runs 50 and 51) and rebuilds from commit
-c3a9c3f. All three now fail the lock check, whose limits give the core
-clock 909 ps, and release 1.0 also on the power goals that the lock
-has gained since. Releases are named by commit, since tags do not
-travel with the repository.
+records are at commit 46fa440, from whose clean checkout `make
+signoff` ends OPEN at all four configurations (28, 28, 29 and 29
+checks passed, open on mutants and, at the tops, on levels), with the
+record check passing at all four. Release 1.1 is the design of commit
+c654376 (runs 55 and 56) and rebuilds from commit ac5d342, and release
+1.0 is the design of commit 240d4d2 (runs 50 and 51) and rebuilds from
+commit c3a9c3f. All three now fail the lock check, whose limits give
+the core clock 909 ps, and release 1.0 also on the power goals that
+the lock has gained since. Releases are named by commit, since tags do
+not travel with the repository.
 
 The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
 
@@ -80,10 +94,15 @@ The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
 - Run 64: CI timed at four threads before and after its new order.
 - Run 65: the late change on the base at 909 ps.
 - Run 66: `make signoff SIGNOFF_RECORD=--record` from a clean checkout
-  of commit a81e8c0, with an empty build folder (the slice's whole run
-  ended).
+  of commit a81e8c0, with an empty build folder (the slice's whole runs
+  of both revisions ended).
 - Run 67: `signoff run --release` of the slice on the build of run 66,
   from commit de0508f.
+- Run 68: the tops' whole runs on the build of run 66, the block's
+  power at the ECO revision, the power recovery at the top, the whole
+  runs of the new top, the slice's utilization, and the release runs
+  of the slice's ECO revision and both tops.
+
 Verdict lines are in [runs/signoff](runs/signoff) (whole runs) and
 [runs/release](runs/release) (release runs), recorded figures in
 [runs/signoff.csv](runs/signoff.csv), power profiles in
@@ -94,71 +113,73 @@ on it (macro timing, power, IR drop) is an estimate.
 
 The targets of releases 1.2 and 1.3 are given below side by side,
 release 1.2 at 952 ps from run 59 (commit 1233317) and release 1.3 at
-909 ps from run 66 (commit a81e8c0), whose top figures marked layout
-come from the layout's own final reports (runs 62 and 65), because the
-top's whole runs had not ended. Flat figures come from the
-project's own checks on the routed netlists of both levels. The
-slice's two revisions have the same layout and the same figures.
+909 ps from run 66 for the slice (commit a81e8c0) and run 68 for the
+top (commit a27c9a2). Flat figures come from the project's own checks
+on the routed netlists of both levels. The slice's two revisions have
+the same layout and the same figures.
 
-| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (run 66) |
+| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (runs 66 and 68) |
 |---|---|---|---|---|
 | power at the workload | slice <= 22.8 mW, block <= 195.0 mW | slice | 22.00 mW | **22.61 mW** |
-| | | top, base | 187.29 mW | power check passed; about **194.9 mW** (13.97 mW of the top's own cells in the run's instance file and 8 x 22.61 mW) |
-| | | top, ECO | 187.51 mW | not measured (run 66 not ended) |
+| | | top, base / ECO | 187.29 / 187.51 mW | **192.20 / 192.43 mW** |
 | setup slack at SS | >= 0 | slice | +27.9 ps | +20.4 ps |
-| | | top, base / ECO | +49.4 / +8.6 ps | passes (layout +36.9, run 62) / passes (layout +36.9, run 65) ps |
-| | | flat, base / ECO | +52.8 / +17.9 ps | +25.3 / +26.2 ps |
-| | | next-head loop, flat | +131.9 ps | +88.9 ps |
+| | | top, base / ECO | +49.4 / +8.6 ps | +22.7 / +22.7 ps |
+| | | flat, base / ECO | +52.8 / +17.9 ps | +29.9 / +29.9 ps |
+| | | next-head loop, flat | +131.9 ps | +87.0 ps |
 | hold slack at SS and FF | >= 0 | slice | +7.6 ps | +9.0 ps |
-| | | top, base / ECO | +9.8 / +9.8 ps | passes (layout +10.1, run 62) / layout +10.1 (run 65) ps |
-| | | flat at FF, base / ECO | +7.5 / +4.8 ps | +10.1 / +10.1 ps |
-| record-gate enables at 50% | >= 0 | top, base / ECO | -64 to -84 ps moved to 909 ps (design review V2) | +66.8 to +81.4 / same |
+| | | top, base / ECO | +9.8 / +9.8 ps | +10.0 / +10.0 ps |
+| | | flat at FF, base / ECO | +7.5 / +4.8 ps | +10.2 / +10.2 ps |
+| record-gate enables at 50% | >= 0 | top, base / ECO | -64 to -84 ps moved to 909 ps (design review V2) | +60.2 to +69.5 / same |
 | clock insertion | flat <= 640 ps; plan: slice mean <= 235 ps, slice pins 355 to 385 ps, top registers 580 to 640 ps | slice, mean | 217.3 ps | 221.7 ps |
-| | | slice pins | 359.0 to 369.8 ps | 359.2 to 376.4 ps |
-| | | top, mean, base / ECO | 590.3 / 590.4 ps | 583.0 (layout) / 583.2 (layout) ps |
-| | | flat | 614.6 ps | 619.9 ps |
+| | | slice pins | 359.0 to 369.8 ps | 364.0 to 365.7 ps |
+| | | top, mean, base / ECO | 590.3 / 590.4 ps | 582.9 / 583.1 ps |
+| | | flat | 614.6 ps | 613.7 ps |
 | clock skew | slice <= 50 ps, flat <= 120 ps | slice | 25.4 ps | 22.1 ps |
-| | | top, base / ECO | 31.6 / 31.6 ps | 20.4 (layout) / 19.2 (layout) ps |
-| | | flat, base / ECO | 47.9 / 47.9 ps | 49.3 / 49.3 ps |
+| | | top, base / ECO | 31.6 / 31.6 ps | 22.1 / 20.6 ps |
+| | | flat, base / ECO | 47.9 / 47.9 ps | 41.1 / 41.1 ps |
 | groups retired per 1,000 cycles | >= 1000 | both levels | 1000 | 1000 |
 | completion to commit | <= 6 cycles | both levels | 5 | 5 |
 | fault to redirect | <= 5 cycles | both levels | 5 | 5 |
 | completion and commit budgets | 40% base, 50% ECO | top | 40%, 50% (own check `port_budget`) | 40%, 50% (own check `port_budget`) |
 | SLVT share of cells | <= 28% (plan: 20% at each level) | slice | 10.7% | 8.6% |
-| | | top, base / ECO | 3.0% / 3.1% | 19.8% / 19.8% |
-| | | all cells | 10.1% | 9.5% |
+| | | top, base / ECO | 3.0% / 3.1% | 11.9% / 11.9% |
+| | | all cells | 10.1% | 8.9% |
+| utilization of the synthesized slice | 62% at RTL freeze | slice | 62.3% | **63.9% (listed miss)** |
 | die area of the slice | <= 5,375 um2 | slice | 5,374.8 um2 | 5,374.8 um2 |
 | channels between slices | <= 12 um | top | 12.0 and 11.88 um | 12.0 and 11.88 um |
 | static IR drop, VDD / VSS | slice 1%, top 2% | slice | 0.93% / 0.93% | 0.95% / 0.96% |
-| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | base within 2% (IR check passed, figure not written before the stop); ECO not measured |
-| router and DRC markers | 0 | both levels, both revisions | 0, 0 | 0, 0 (slice, both revisions; top not judged) |
-| coverage of lines and branches | >= 90% | slice / top | 100%, 100% / 100%, 99.4% | 100%, 100% / not judged at the top |
+| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | 1.80% / 1.40%, 1.80% / 1.40% |
+| router and DRC markers | 0 | both levels, both revisions | 0, 0 | 0, 0 |
+| coverage of lines and branches | >= 90% | slice / top | 100%, 100% / 100%, 99.4% | 100%, 100% / 100%, 99.4% |
 | mutants caught | 85% of 30, 70% of 20 in control | slice | **73.3% (open)**, 80% | **73.3% (open)**, 80% |
-| | | top | **73.3% (open)**, 70% | not judged (run 66 not ended) |
-| gate simulation | passes | both levels | 24 of 24 | 24 of 24 (slice); top not judged |
-| cells synthesized | planned 18,500 a slice, 4,800 top | slice / top | 18,480 / 4,837 | 19,307 / 4,871 (synthesis report) |
-| instances changed by the ECO | <= 2% of the base's instances but fill | top | 6 of 19,332 (budget 386) | 0 of 20,871 (budget 417) |
+| | | top | **73.3% (open)**, 70% | **73.3% (open)**, 70% |
+| gate simulation | passes | both levels | 24 of 24 | 24 of 24 |
+| cells synthesized | planned 18,500 a slice, 4,800 top | slice / top | 18,480 / 4,837 | 19,307 / 4,863 |
+| instances changed by the ECO | <= 2% of the base's instances but fill | top | 6 of 19,332 (budget 386) | 0 of 18,823 (budget 376) |
 | | | slice | 0 of 24,118 (budget 482) | 0 of 25,096 (budget 501) |
-| netlists equal to the RTL | proved | both levels, both revisions | proved | proved (both levels, both revisions; own proofs of run 66) |
+| netlists equal to the RTL | proved | both levels, both revisions | proved | proved |
 
 The verdicts of release 1.3's whole runs and release runs are given
-below. Only the slice's release run was made (run 67). Release 1.2's whole
-runs (run 59) and release runs (run 60) all ended OPEN or FAIL on the
-mutant share.
+below. Release 1.2's whole runs (run 59) and release runs (run 60) all
+ended OPEN or FAIL on the mutant share.
 
-| configuration | whole run, run 66 | release run |
+| configuration | whole run | release run |
 |---|---|---|
-| `rob_slice` | OPEN: 27 passed, mutants open | FAIL: 28 passed, mutants failed (run 67) |
-| `rob` | not ended; 25 checks passed, power, IR and slack among them, before the stop | not made |
-| `rob_slice_eco` | OPEN: 28 passed, mutants open | not made |
-| `rob_eco` | not ended; 13 checks passed, slack and frozen among them, before the stop | not made |
+| `rob_slice` | OPEN: 27 passed, mutants open (run 66) | FAIL: 28 passed, mutants failed (run 67) |
+| `rob_slice_eco` | OPEN: 28 passed, mutants open (run 66) | FAIL: 29 passed, mutants failed (run 68) |
+| `rob` | OPEN: 27 passed, mutants and levels open (run 68) | FAIL: 28 passed, mutants and levels failed, record passed (run 68) |
+| `rob_eco` | OPEN: 28 passed, mutants and levels open (run 68) | FAIL: 29 passed, mutants and levels failed, record passed (run 68) |
 
 A release run may leave nothing open, so every release run fails on
-the whole draw's mutant share, and the tops also on levels.
+the whole draw's mutant share, and the tops also on levels. The whole
+runs of the a81e8c0 top (run 68) ended OPEN at the base (27 passed,
+194.87 mW) and FAIL at the ECO revision, on the block's power goal
+alone (195.10 mW against 195.0 mW).
 
 The mutants that survive and what each rests on are given below (whole
-runs of run 59 at both levels and of run 66 at the slice, whose draws
-are the same, with the formal checks of run 63 at 8 groups). A bound of N cycles covers the first N cycles from reset.
+runs of run 59 at both levels, of run 66 at the slice and of run 68 at
+the top, whose draws and survivors are the same, with the formal checks
+of run 63 at 8 groups). A bound of N cycles covers the first N cycles from reset.
 
 | survivor | level | rests on |
 |---|---|---|
@@ -231,43 +252,56 @@ folder `build/` may be a link to a cache folder.
   allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
-- Release 1.3's whole runs of the top and of the ECO revisions, their
-  release runs and sign-off's power and IR figures of the block at
-  909 ps are still to be made (runs 66 and 67). The layout's own
-  figures and the project's own checks of both revisions pass.
+- The slice's synthesized netlist fills 63.9% of its outline, against
+  the specification's 62% at RTL freeze (pending row
+  `slice_utilization`). The outline was fixed at RTL freeze (62.3% at
+  952 ps). The plain synthesis at 909 ps fills 62.7% but draws 22.94 mW
+  a slice against the goal of 22.8 mW, and every synthesis with a
+  power price tried gives 63.1% or more (run 68). The floorplan check
+  reports the item as a listed miss.
+- Release 1.3's top was not rebuilt by a whole `make signoff` from a
+  clean checkout. Its slice is run 66's clean build, and its top was
+  routed again on that build with the new route stage (run 68). A
+  clean build of the layouts from commit 44d251d gave the same files,
+  but sign-off did not run on that build.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
   the ECO configuration's 50% entries, so its `sdc` check passes on the
   base's constraints (runs 47, 50 and 55, and again at 909 ps on the
   base of run 62, where the check passes with the ECO's budgets left at
-  40%). The project's check `port_budget`
+  40%, and again in run 68). The project's check `port_budget`
   holds the ECO revision's constraints to 50% in its place.
 - Sign-off limit (pending row `eco_frozen_start`): sign-off's layout
   tool cannot read the project's routed databases (schema revision
-  0.139 against 0.129, tried again on the base of run 62), so the ECO's
+  0.139 against 0.129, tried again on the base of run 62 and in run
+  68), so the ECO's
   frozen tables start from the base's DEF (top) or routed netlist
   (slice, whose DEF equals the base's). The slice's unchanged placement
   and wires are shown by the ECO's changed-instance report.
-- The block's power at 909 ps is about 194.9 mW from the top's run of
-  run 66 (its power check passed before the stop, but its figure was
-  not written), only 0.1 mW under the goal of 195.0 mW.
+- The block draws 192.20 mW at the base and 192.43 mW at the ECO
+  revision, against 195.0 mW. The slice's power (22.61 mW) leaves
+  0.19 mW under its goal, which the eight slices multiply.
 - The slice's setup margin is +20.4 ps at sign-off and the flat
-  loop's +88.9 ps (release 1.2: +27.9 and +131.9 ps at 952 ps). The
-  slice's power (22.61 mW) leaves 0.19 mW under its goal.
-- The top's SLVT share is 19.8%, just under the plan's 20% (release
-  1.2: 3.0%), because its setup repair now also closes the late change's
-  50% budget with margin.
+  loop's +87.0 ps (release 1.2: +27.9 and +131.9 ps at 952 ps).
+- The top's power recovery judges cells on global routes. The flush
+  mask to the far slices is kept from it, because it missed by 25.6 ps
+  after detailed routing without that rule (run 68), and other long
+  broadcasts may move the same way in another layout. The top's setup
+  margin at sign-off fell from +43.0 to +22.7 ps, on the completion
+  fault broadcast into `u_slice_7`.
 - The clock stage's estimate of the slice pins and the top's registers
   moved by -17 to +12 ps in routing from one build to the next (run 62),
-  against a pin range of 30 ps. The pins of release 1.3 sit at 359.2 to
-  376.4 ps and the top's registers at a mean of 583.0 ps, both inside
+  against a pin range of 30 ps. The pins of release 1.3 sit at 364.0 to
+  365.7 ps and the top's registers at a mean of 584.8 ps, both inside
   the plan, but another layout may land outside it.
 - The feed points of the core's grid stand 25.6 um apart (run 46).
   Integration notes section 6 gives what the parent grid must provide.
 - CI (`make ci`) took 56 minutes at four threads with its new order and
-  64 before it (run 64, commit 504e854, where CI failed on the 909 ps
-  timing that run 62 then closed), against the aim of 30 minutes; the
-  top's mutant check alone takes 53 minutes at two jobs.
+  64 before it (run 64, commit 504e854), and 39 minutes at three jobs
+  in a fresh clone with an empty home folder on commit 974f442 and 37
+  minutes at two jobs on commit 44d251d, each beside two sign-off runs
+  (run 68), against the aim of 30 minutes; the top's mutant check alone
+  takes 53 minutes at two jobs.
 - Weaknesses: the drain queue's flush kill, its retire rule and the
   pointers' last-group term are redundant at the ports; the testbench
   changes inputs after the rising edge only; the bench's twelve runs
