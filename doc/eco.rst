@@ -185,7 +185,7 @@ ports moved                       190          0            190          0      
 clock tree cells changed          0 of 166     0 of 239     0 of 154     0 of 240     0 of 156     0 of 244     0 of 164     0 of 265
 flops moved or added              0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
 nets routed again                 190          0            202          0            202          0            200          0
-================================= ============ ============ ============ ============ ============ ============
+================================= ============ ============ ============ ============ ============ ============ ============ ============
 
 5 Procedure
 ===========

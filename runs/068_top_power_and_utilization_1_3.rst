@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run 68: the tops of release 1.3, block power and utilization
-==========================================================
+============================================================
 
 1 Run
 =====

@@ -56,7 +56,7 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 65 ECO at 909 ps                ECO          36.9   0        10.1   -        0   -
 66 make signoff 1.3, slice      sign-off     20.4   0        9.0    -        0   3,306
 67 release run, 1.3 slice       sign-off     20.4   0        9.0    -        0   3,306
-68 whole runs 1.3, top         sign-off     22.7   0        10.0   -        0   1,721
+68 whole runs 1.3, top          sign-off     22.7   0        10.0   -        0   1,721
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
