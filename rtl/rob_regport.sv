@@ -112,6 +112,9 @@ module rob_regport
   assign finish        = pending & ack_seen & core_up;
   assign answered_next = finish | (answered & request_q);
 
+  // reg_ack keeps its own state instead of following answered. A core reset
+  // drops it while answered still holds the access, and it must not rise
+  // again for that access when the core domain is released.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       pending  <= 1'b0;
@@ -120,7 +123,7 @@ module rob_regport
     end else begin
       pending  <= start | (pending & ~finish);
       answered <= answered_next;
-      reg_ack  <= answered_next & core_up;
+      reg_ack  <= (finish | (reg_ack & request_q)) & core_up;
     end
   end
 
