@@ -50,10 +50,12 @@ R4   medium   A stale record left in the drain queue by  Queue entries carry the
 R5   medium   Groups accepted after a split decision     ``alloc_ready`` is a flop and is low from    bench run ``flush`` with allocation
               reach the slices after the flush mask and  D+1. A group accepted in D is discarded.     offered every cycle around a split
               one becomes the head.                      The hold-off counts from D.
-R6   medium   A core reset during a register read makes  ``reg_ack`` stays low while either domain    bench runs ``reset_core``, ``reset_reg``
-              a one-cycle acknowledge that the reg_clk   is in reset, a pending request is served     and ``reset_both``
-              side catches by chance, and the top leaves after the core reset, the read data
-              reset before the slices.                   register is not cleared by it, release
+R6   medium   A core reset during a register read makes  ``reg_ack`` stays low while the reg_clk      bench runs ``reset_core``, ``reset_reg``
+              a one-cycle acknowledge that the reg_clk   domain is in reset, and from 3 reg_clk       and ``reset_both``
+              side catches by chance, and the top leaves cycles after ``rst_n`` falls until the core
+              reset before the slices.                   domain is released. A pending request is
+                                                         served after the core reset, the read data
+                                                         register is not cleared by it, release
                                                          waits for every slice's ``rst_done``, and
                                                          every clock gate's enable holds the reset.
 R7   high     Window returns, completions, flush mask    The loop carries nine summary bits a slice,  top placement and global route with no

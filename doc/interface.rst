@@ -19,7 +19,8 @@ A group is accepted in a cycle in which ``alloc_valid`` and
 ``alloc_ready`` are high. ``alloc_id`` of that cycle is its index, and
 indices are handed out in order, wrapping from ``GROUPS-1`` to 0.
 ``alloc_ready`` and ``alloc_id`` come from flops and never depend on
-``alloc_valid`` in the same cycle.
+``alloc_valid`` in the same cycle. ``alloc_id`` is meaningful only in a
+cycle in which ``alloc_ready`` is high.
 
 ``alloc_ready`` is low in every cycle in which any of these holds:
 
@@ -49,6 +50,8 @@ two or more ports, one micro-op, one cycle  done once; stop kind, cause and reco
 a completion of a micro-op already done     ignored
 a completion for a slot that is not live,   ignored; no record is queued
 or a group that is not allocated
+a completion in the cycle in which its      ignored
+group is accepted
 a completion and a flush in one cycle       a completion of a flushed micro-op is ignored in
                                             every cycle up to D+7; a completion of the
                                             split group or an older one is taken
@@ -57,7 +60,7 @@ three records for one slot in one cycle     each is queued while the drain queue
                                             dropped, and each dropped micro-op stops with
                                             refetch code 1
 a record when the drain queue is full       dropped, refetch code 1
-fault and refetch both set                  fault
+fault and refetch both set on one port      fault
 =========================================== =================================================
 
 The drain queue of each slot has four entries and writes one record a
@@ -86,9 +89,12 @@ commits. After a flush the ROB is empty, and the next group accepted
 gets the index after the split group.
 
 The throttle gap (register ``THROTTLE``) holds the next retire for that
-many cycles after each retire. A throttle write while groups retire
-applies from the cycle after the core domain performs it. The gap count
-already running is compared with the new value.
+many cycles after each retire decision, whole, split or of a group
+without live slots. The core domain's release counts as a retire
+decided 3 cycles before the first cycle in which ``alloc_ready`` is
+high. A throttle write while groups retire applies from the cycle after
+the core domain performs it. The gap count already running is compared
+with the new value.
 
 5 Flush timing
 ==============
@@ -111,7 +117,9 @@ block raises ``reg_ack`` once the access is performed, with
 ``reg_rdata`` valid for a read while ``reg_ack`` is high. The requester
 then lowers ``reg_req``, and the block lowers ``reg_ack`` after it. A
 new request may be raised once ``reg_ack`` is low. Each access is
-performed exactly once.
+performed exactly once. ``reg_ack`` rises at most 6 reg_clk cycles
+after ``reg_req`` rises, or after the core domain's release, and falls
+at most 2 reg_clk cycles after ``reg_req`` falls.
 
 6.2 Registers
 -------------
@@ -129,7 +137,8 @@ address   name           type fields
                               23:16 ``GROUPS``
 1         ``THROTTLE``   RW   7:0 gap in cycles, reset 0
 2         ``POINTERS``   RO   6:0 head; 7 head phase; 14:8 tail; 15 tail phase
-3         ``RETIRED``    RO   31:0 groups retired, wrapping
+3         ``RETIRED``    RO   31:0 retire decisions (whole, split or without
+                              live slots), wrapping
 4         ``FLUSHES``    RO   31:0 splits, wrapping
 5         ``FAULT_INFO`` RO   9:0 cause; 14:12 slot; 22:16 group; 31 a split has
                               happened
@@ -152,7 +161,9 @@ request raised while the core domain is in      held; performed once the core do
 reset                                           then acknowledged
 core reset during a request, before             the request is performed after the reset ends;
 ``reg_ack``                                     a write to ``THROTTLE`` performed before the reset
-                                                is cleared by it
+                                                is cleared by it. Where ``rst_n`` falls less than
+                                                3 reg_clk cycles before ``reg_ack`` rises, the
+                                                access may instead end as in the next row.
 core reset while ``reg_ack`` is high            ``reg_ack`` falls within 4 reg_clk cycles of
                                                 ``rst_n`` falling; the handshake ends when the
                                                 requester lowers ``reg_req``
@@ -167,13 +178,17 @@ request in the first cycle after either reset   performed normally
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs, low active, each
 synchronized inside. Each must be held low for its minimum length: 32
 core_clk cycles for ``rst_n`` and 8 reg_clk cycles for ``reg_rst_n``,
-with the clocks running. The core domain is released a fixed number of
-cycles after ``rst_n`` rises. The first cycle in which ``alloc_ready``
-is high is the first in which allocation is accepted. Completions
-presented while the core domain is in reset or before its release are
-ignored. Outputs are low while a domain is in reset, except the commit
-and redirect data fields, which are unspecified while their valid bits
-are low.
+with the clocks running.
+
+The core domain's outputs are low from the fifth cycle after the cycle
+in which ``rst_n`` falls (the sixth where it falls at an edge), and
+until then the block works normally. The core domain is released 8
+cycles after the cycle in which ``rst_n`` rises (9 where it rises at an
+edge), and ``alloc_ready`` is first high then. Completions presented
+while the core domain is in reset or before its release are ignored.
+The register port's outputs are low while the reg_clk domain is in
+reset. The commit and redirect data fields are unspecified while their
+valid bits are low.
 
 8 Scan
 ======

@@ -84,11 +84,14 @@ unit                function
 
 The ports of ``rob`` are listed below. Every input is registered in a
 strip beside its pins before it is used, and every output comes from a
-register. The one exception is ``alloc_valid``, which also passes one
+register. There are two exceptions. ``alloc_valid`` also passes one
 gate into the tail, ``alloc_id`` and ``alloc_ready`` flops, because the
-handshake must step them in the cycle of the transfer. Budgets are the external share of the period, counted from
-the mean clock arrival at the port registers. In the shift mode ``clk``
-carries scan_clk and ``reg_clk`` carries scan_reg_clk.
+handshake must step them in the cycle of the transfer. ``cmp_valid[9]``
+to ``cmp_valid[11]`` and their fault bits also go from the pins straight
+into the enables of the fault-record strip's clock gates. Budgets are
+the external share of the period, counted from the mean clock arrival
+at the port registers. In the shift mode ``clk`` carries scan_clk and
+``reg_clk`` carries scan_reg_clk.
 
 ===================== ===== ======= =========== ======== ==========================
 port                  dir   width   clock       budget   edge
@@ -493,8 +496,10 @@ port                dir   width       meaning
 ``out_mapping``     out   22          retiring slot's mapping
 ``out_share``       out   12          retiring group's header share
 ``out_pc_offset``   out   8           retiring slot's PC offset
-``out_cause``       out   10          retiring slot's stop cause
-``out_address``     out   56          retiring slot's fault address
+``out_cause``       out   10          retiring slot's stop cause, meaningful only
+                                      for a slot that stops
+``out_address``     out   56          retiring slot's fault address, meaningful
+                                      only for a slot that stops with kind 10
 ``rst_done``        out   1           the slice has left reset
 =================== ===== =========== =============================================
 
@@ -628,7 +633,8 @@ shift  ``scan_clk``     ``clk``     10 ns
 shift  ``scan_reg_clk`` ``reg_clk`` 10 ns      asynchronous to scan_clk
 ====== ================ =========== ========== =============================
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Each
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low. Each
 crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 period of the destination clock, with hold cut.
 
@@ -650,7 +656,9 @@ and the counters. It does not clear the read data register, and a
 request pending across it is performed after it ends. The reg_clk reset
 alone returns the register port's reg_clk side to idle, with
 ``reg_ack`` low; the core side then sees the request low and lowers its
-acknowledge. ``reg_ack`` stays low while either domain is in reset.
+acknowledge. ``reg_ack`` stays low while the reg_clk domain is in
+reset, and from 3 reg_clk cycles after ``rst_n`` falls until the core
+domain is released.
 
 The minimum lengths are given below. Each covers its synchronizer, its
 pipeline and the other side's view of it through the handshake.

@@ -335,33 +335,24 @@ model in one place.
   that is not the oldest is read as the effect of that table, not as
   freedom to retire later.
 * A throttle gap of G holds the next retire until G cycles without a
-  retire have passed, so retires are G+1 cycles apart. A split and the
-  retire of a group without live slots start the gap as well.
-* ``RETIRED`` counts every retire decision: whole commits, splits and
-  groups without live slots.
+  retire have passed, so retires are G+1 cycles apart.
 * ``alloc_id`` is checked in every cycle in which ``alloc_ready`` is
   high, because it never depends on ``alloc_valid``.
-* A completion in the cycle in which its group is accepted is taken as
-  one for a group not yet allocated. The testbench never sends one.
-* Where several ports hit one micro-op, the lowest-numbered port with
-  fault or refetch set decides, even when a lower port hits it without
-  either.
 * A register read is performed in an unknown core cycle of its
   transfer, so every value that the register held from 4 cycles before
   ``reg_req`` rose until ``reg_ack`` was seen is accepted. Across a core
   reset, a read acknowledged after the release must give a value held
   after it. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
   still count the old tail.
-* The core domain's outputs are held low from 12 cycles after ``rst_n``
-  falls (synchronizer, reset pipeline and output registers). Before
-  that, commits and redirects must be the predicted ones or none, and
-  once one is missing no later one may appear. ``reg_ack`` must be low
+* The core domain's outputs are checked low from 12 cycles after
+  ``rst_n`` falls, later than interface section 7 gives. Before that,
+  commits and redirects must be the predicted ones or none, and once
+  one is missing no later one may appear. ``reg_ack`` is checked low
   from the fifth reg_clk cycle after ``rst_n`` falls until the release,
   and ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
   ``reg_rst_n``.
-* The release after ``rst_n`` rises is not given a length. It is 8
-  cycles, and the testbench requires the same length for every reset of
-  a run.
+* The testbench requires the same release length for every reset of a
+  run.
 * After a reg_clk reset that cuts a THROTTLE write, either value is
   accepted until the next read of ``THROTTLE`` settles it.
 * A dropped record cannot be seen at the ports. The oldest record that
