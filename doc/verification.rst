@@ -350,7 +350,8 @@ model in one place.
   transfer, so every value that the register held from 4 cycles before
   ``reg_req`` rose until ``reg_ack`` was seen is accepted. Across a core
   reset, a read acknowledged after the release must give a value held
-  after it. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
+  after it, also when ``reg_req`` rose less than 4 cycles after the
+  release. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
   still count the old tail.
 * The core domain's outputs are held low from 12 cycles after ``rst_n``
   falls (synchronizer, reset pipeline and output registers). Before

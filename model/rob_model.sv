@@ -925,8 +925,10 @@ package rob_model_pkg;
       a = lo;
       b = hi;
       moved = 0;
+      // A release inside the slack before the request also starts the
+      // window, since no value from before a reset can be read after it.
       foreach (resets[i]) begin
-        if (resets[i].freed > a && resets[i].freed <= b) begin
+        if (resets[i].freed > a - REG_SLACK && resets[i].freed <= b) begin
           a = resets[i].freed;
           moved = 1;
         end else if (resets[i].fall >= a && resets[i].fall <= b &&
