@@ -77,6 +77,11 @@ cycles after ``rst_n`` falls until the release
 reset; ``reg_rdata`` stable while ``reg_ack``
 is high; a request pending across a core reset
 served after it
+``reg_ack`` rises only while ``reg_req`` is     interface sections 6.1 and 6.3, specification
+high, once a request and not in its first two   section 7
+reg_clk edges; it falls while ``reg_req`` is
+high only in a reset, within 4 reg_clk cycles
+of ``rst_n`` falling
 a constant release latency after ``rst_n``      interface section 7
 rises
 no retire of a group before its own             specification sections 5.5, 6.1 and 8.2
@@ -197,21 +202,31 @@ run                      covers                                           findin
                          allocated; completions of flushed micro-ops in
                          every cycle from D-1 to D+7; allocation at full
                          in the cycle of a whole retire and of a split
-``test=reset_core``      ``rst_n`` for 32 cycles three times in           R6, interface 6.3, 7
-                         mid-traffic with transfers in flight; a core
+``test=reset_core``      ``rst_n`` for 32 cycles three times in           R6, interface 6.1,
+                         mid-traffic with transfers in flight; a core     6.3, 7
                          reset in every reg_clk cycle of a THROTTLE
                          write and of a STATUS read; a request raised
                          during the reset; an allocation offer and a
                          read in the first cycle after each reset; a
                          reset with the ROB full and every group
                          complete, held by a throttle of 255, then a
-                         probe on every index
+                         probe on every index; a read and a THROTTLE
+                         write acknowledged just before a reset, with
+                         ``reg_req`` held 12 reg_clk cycles past the
+                         release; a held read whose handshake ends at
+                         each reg_clk edge from 4 before to 4 after the
+                         release, at three phases of the release in
+                         the reg_clk cycle, and a THROTTLE read at the
+                         next edge
 ``test=reset_reg``       ``reg_rst_n`` for 8 cycles in mid-traffic; in    R6, interface 6.3
                          every cycle of a write and of a read; a request
                          raised during the reset; a read in the first
                          cycle after it
-``test=reset_both``      both resets together in mid-traffic and in every R6
-                         cycle of a transfer; one reset inside the other
+``test=reset_both``      both resets together in mid-traffic and in every R6, interface 6.3
+                         cycle of a transfer; one reset inside the other;
+                         a held read whose handshake a reg_clk reset
+                         ends at each reg_clk edge from 4 before to 4
+                         after the core domain's release
 ``test=random +seed=1``, episodes of random traffic: allocation rate,     all of the above
 ``+seed=2``              live masks with groups of no live slot, latency,
                          long waits, every stop kind, record bursts,
@@ -256,12 +271,21 @@ run                      cycles   RTL (s)  mutant build (s)
 ``test=overflow``        9,312    2.3      3.3
 ``test=regport``         6,236    1.4      2.4
 ``test=collide``         5,986    1.6      2.4
-``test=reset_core``      6,843    2.0      2.6
+``test=reset_core``      12,125   3.0      not run
 ``test=reset_reg``       5,540    1.5      2.3
-``test=reset_both``      6,643    1.9      2.5
+``test=reset_both``      8,807    1.7      not run
 ``test=random +seed=1``  6,328    1.7      2.5
 ``test=random +seed=2``  6,685    1.7      2.5
 ======================== ======== ======== ================
+
+The rows of ``test=reset_core`` and ``test=reset_both`` include the
+held-acknowledge cases. They come from the bench check ``signoff run
+signoff/rob.toml --only bench --out build/signoff/bench_rob``, which
+reports 31.9 s of RTL simulation for the twelve at a load average of
+about 5, and each time is the mean of two repeats of that run's command.
+Before the cases the same repeats took 1.6 s and 1.3 s for 6,900 and
+6,774 cycles (``build/signoff/bench_rob_before``, 33.0 s for the twelve
+at a load average of about 3). The mutant build was not run with them.
 
 The flush run's row includes the window-entry phase. Its time is the
 mean of two runs of one build in the sign-off's simulator, in which the
@@ -357,9 +381,15 @@ model in one place.
   falls (synchronizer, reset pipeline and output registers). Before
   that, commits and redirects must be the predicted ones or none, and
   once one is missing no later one may appear. ``reg_ack`` must be low
-  from the fifth reg_clk cycle after ``rst_n`` falls until the release,
-  and ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
+  from 4 reg_clk cycles after ``rst_n`` falls until the release, and
+  ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
   ``reg_rst_n``.
+* Once a core reset has dropped ``reg_ack``, the handshake ends when
+  ``reg_req`` falls, so the requester may raise the next request at the
+  next reg_clk edge whatever ``reg_ack`` does then. After any other
+  acknowledge it waits for ``reg_ack`` to fall. A request and its
+  acknowledge each cross a two-flop synchronizer, so ``reg_ack`` may
+  not rise in the first two reg_clk edges that see a request.
 * The release after ``rst_n`` rises is not given a length. It is 8
   cycles, and the testbench requires the same length for every reset of
   a run.
@@ -578,6 +608,17 @@ The items below are not covered.
   flush run makes the nearest one instead, in which the fault word still
   holds a flushed group's record when the new record is written into it
   (``flush 1`` below).
+* A register access that the core side performs after ``rst_n`` falls
+  and before the core domain enters reset. The block then raises
+  ``reg_ack`` during the core reset, up to 13.3 ns after ``rst_n`` fell
+  in the reset_core run, and does not perform the access again after
+  the release, so a THROTTLE write so acknowledged reads 0 afterwards.
+  The testbench accepts this, because it allows ``reg_ack`` high for 4
+  reg_clk cycles after ``rst_n`` falls and the model takes the write as
+  cleared. Interface section 6.3 does not say whether such an access
+  counts as performed before the reset or must be performed after it,
+  and specification section 8.2 keeps ``reg_ack`` low while either
+  domain is in reset.
 * The 32-bit wrap of ``RETIRED`` and ``FLUSHES``.
 * Every throttle value; the runs use 0 to 17, a random upper byte on
   writes, and 255 for two groups.

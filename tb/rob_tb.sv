@@ -201,7 +201,7 @@ module rob_tb;
   // ==========================================================================
 
   typedef enum int {CORE_RUN, CORE_HOLD, CORE_NOISE} core_mode_t;
-  typedef enum int {REG_IDLE, REG_WAIT, REG_DROP} reg_state_t;
+  typedef enum int {REG_IDLE, REG_WAIT, REG_HOLD, REG_DROP} reg_state_t;
 
   rob_model    model;
   int          cycle       = 0;
@@ -229,6 +229,9 @@ module rob_tb;
   bit          ever_released   = 0;
   int          releases        = 0;
   bit          read_after_reset = 1;
+  realtime     fall_edge        = 0.0;
+  realtime     release_edge     = 0.0;
+  realtime     release_span     = 0.0;
 
   // events at the commit port
   int          last_event     = -1000;
@@ -259,6 +262,24 @@ module rob_tb;
   int          reg_last_length  = 0;
   int          reg_transfers    = 0;
   int          reg_aborted      = 0;
+
+  // acknowledge held across a core reset
+  bit          hold_next        = 0;
+  int          hold_drop        = 0;
+  bit          hold_by_reset    = 0;
+  bit          hold_follow      = 0;
+  bit          hold_armed       = 0;
+  bit          hold_ended       = 0;
+  realtime     hold_drop_edge   = 0.0;
+
+  // register port monitor
+  realtime     reg_edge         = 0.0;
+  bit          watch_ack        = 0;
+  int          request_edges    = 0;
+  int          request_acks     = 0;
+  bit          request_write    = 0;
+  bit          ack_dropped      = 0;
+  bit [31:0]   watch_rdata      = '0;
 
   // ==========================================================================
   // Utilities
@@ -790,6 +811,7 @@ module rob_tb;
     if (core_reset_left > 0) begin
       if (rst_n) begin
         core_fall     = cycle;
+        fall_edge     = $realtime - period_ns / 4.0;
         core_rise     = -1;
         core_released = 0;
         core_mode     = CORE_HOLD;
@@ -814,6 +836,8 @@ module rob_tb;
     if (core_mode == CORE_NOISE && rst_n && core_rise >= 0 && seen.alloc_ready) begin
       core_mode     = CORE_RUN;
       core_released = 1;
+      release_edge  = $realtime - period_ns / 4.0;
+      release_span  = release_edge - fall_edge;
       ever_released = 1;
       releases++;
     end
@@ -954,7 +978,99 @@ module rob_tb;
     reg_state = REG_IDLE;
   endfunction
 
+  // Handshake rules at every reg_clk edge. The requester has not yet
+  // changed reg_req or reg_rst_n in this edge, so they are the levels that
+  // the block sampled. The core side sees a request through a two-flop
+  // synchronizer and its acknowledge comes back through another, so no
+  // access can be acknowledged in the first two edges of its request.
+  function automatic void watch_regport();
+    bit ack;
+    bit request;
+
+    ack     = (reg_ack === 1'b1);
+    request = (reg_req === 1'b1);
+    if (!ever_released || !reg_rst_n) begin
+      request_edges = 0;
+      request_acks  = 0;
+      ack_dropped   = 0;
+      watch_ack     = ack;
+      watch_rdata   = reg_rdata;
+      return;
+    end
+
+    if (request) begin
+      request_edges++;
+      if (request_edges == 1)
+        request_write = reg_write;
+    end else begin
+      request_edges = 0;
+      request_acks  = 0;
+      ack_dropped   = 0;
+    end
+
+    if (ack && !watch_ack) begin
+      if (!request)
+        fail("reg_ack rose while reg_req was low");
+      else if (request_acks > 0)
+        fail(ack_dropped ? "reg_ack rose again for an access whose acknowledge a core reset dropped" :
+                           "reg_ack rose twice in one request");
+      else if (request_edges <= 2)
+        fail($sformatf("reg_ack rose at edge %0d of a request, before the access could reach the core domain",
+                       request_edges));
+      if (request)
+        request_acks++;
+    end
+
+    if (!ack && watch_ack && request) begin
+      if (rst_n && core_released)
+        fail("reg_ack fell while reg_req was high, outside a reset");
+      else
+        ack_dropped = 1;
+    end
+
+    if (ack && (!rst_n || !core_released) && reg_edge > fall_edge + period_ns / 4.0 + 4.0 * reg_period_ns)
+      fail("reg_ack high more than 4 reg_clk cycles after rst_n fell");
+
+    if (ack && watch_ack && !request_write && reg_rdata !== watch_rdata)
+      fail("reg_rdata changed while reg_ack was high");
+    watch_ack   = ack;
+    watch_rdata = reg_rdata;
+  endfunction
+
+  // reg_clk cycles from the release that follows the last fall of rst_n,
+  // which comes as long after the fall as in the last core reset
+  function automatic int cycles_from_release(realtime at);
+    return int'($floor((at - fall_edge - release_span) / reg_period_ns));
+  endfunction
+
+  // A handshake that ended with reg_ack low lets the next request rise at
+  // once, whatever reg_ack does after it.
+  function automatic void reg_idle(bit ended = 0);
+    reg_req   = 1'b0;
+    reg_write = 1'($urandom());
+    reg_addr  = REG_ADDR_W'($urandom());
+    reg_wdata = $urandom();
+    if (reg_queue.size() > 0 && (reg_rst_n || reg_req_in_reset) && (reg_ack === 1'b0 || ended)) begin
+      reg_op    = reg_queue.pop_front();
+      reg_req   = 1'b1;
+      reg_write = reg_op.write;
+      reg_addr  = reg_op.addr;
+      reg_wdata = reg_op.wdata;
+      reg_lo    = cycle;
+      reg_phase = 0;
+      reg_state = REG_WAIT;
+      if (reg_op.write && reg_op.addr == REG_THROTTLE) begin
+        model.throttle_write_begin(cycle, reg_op.wdata[7:0]);
+        if (reg_op.wdata[7:0] != 0)
+          gap_set = 1;
+      end
+    end
+  endfunction
+
   function automatic void reg_tick();
+    reg_edge = $realtime - reg_period_ns / 4.0;
+    watch_regport();
+
     if (reg_reset_kick) begin
       reg_reset_kick = 0;
       reg_reset_left = REG_RESET_CYCLES;
@@ -976,27 +1092,8 @@ module rob_tb;
       fail("reg_ack not low while the core domain is in reset");
 
     case (reg_state)
-      REG_IDLE: begin
-        reg_req   = 1'b0;
-        reg_write = 1'($urandom());
-        reg_addr  = REG_ADDR_W'($urandom());
-        reg_wdata = $urandom();
-        if (reg_queue.size() > 0 && (reg_rst_n || reg_req_in_reset) && reg_ack === 1'b0) begin
-          reg_op    = reg_queue.pop_front();
-          reg_req   = 1'b1;
-          reg_write = reg_op.write;
-          reg_addr  = reg_op.addr;
-          reg_wdata = reg_op.wdata;
-          reg_lo    = cycle;
-          reg_phase = 0;
-          reg_state = REG_WAIT;
-          if (reg_op.write && reg_op.addr == REG_THROTTLE) begin
-            model.throttle_write_begin(cycle, reg_op.wdata[7:0]);
-            if (reg_op.wdata[7:0] != 0)
-              gap_set = 1;
-          end
-        end
-      end
+      REG_IDLE:
+        reg_idle();
       REG_WAIT: begin
         reg_phase++;
         if (reg_ack === 1'b1) begin
@@ -1005,23 +1102,54 @@ module rob_tb;
             read_checks.push_back('{reg_op.addr, reg_rdata, reg_lo, cycle});
           else if (reg_op.addr == REG_THROTTLE)
             model.throttle_write_end(cycle);
-          reg_req   = 1'b0;
-          reg_state = REG_DROP;
+          if (hold_next) begin
+            hold_next  = 0;
+            hold_armed = 0;
+            reg_state  = REG_HOLD;
+          end else begin
+            reg_req   = 1'b0;
+            reg_state = REG_DROP;
+          end
         end else if (reg_phase > REG_TIMEOUT) begin
           fail($sformatf("no reg_ack for %s of address %0d", reg_op.write ? "write" : "read", reg_op.addr));
           reg_req   = 1'b0;
           reg_state = REG_IDLE;
         end
       end
+      // reg_req stays high after the acknowledge. Once rst_n has fallen, it
+      // falls so that the block first sees it low hold_drop reg_clk cycles
+      // from the core domain's release.
+      REG_HOLD: begin
+        reg_phase++;
+        if (!rst_n)
+          hold_armed = 1;
+        if ((hold_armed && cycles_from_release($realtime + reg_period_ns * 0.75) >= hold_drop) ||
+            reg_phase > REG_TIMEOUT) begin
+          if (!hold_armed)
+            fail("no core reset while reg_req was held after its acknowledge");
+          hold_drop_edge = $realtime + reg_period_ns * 0.75;
+          hold_ended     = (reg_ack === 1'b0);
+          reg_req        = 1'b0;
+          reg_state      = REG_DROP;
+          if (hold_by_reset) begin
+            reg_reset_left = REG_RESET_CYCLES - 1;
+            reg_rst_n      = 1'b0;
+            reg_state      = REG_IDLE;
+            reg_transfers++;
+          end
+        end
+      end
       REG_DROP: begin
         reg_phase++;
-        if (reg_ack === 1'b0) begin
+        if (reg_ack === 1'b0 || (hold_follow && hold_ended)) begin
           reg_state       = REG_IDLE;
           reg_last_length = reg_phase;
           reg_transfers++;
-        end else if (!reg_op.write && reg_rdata !== reg_last_rdata)
-          fail("reg_rdata changed while reg_ack was high");
-        else if (reg_phase > REG_TIMEOUT) begin
+          if (hold_follow) begin
+            hold_follow = 0;
+            reg_idle(hold_ended);
+          end
+        end else if (reg_phase > REG_TIMEOUT) begin
           fail("reg_ack did not fall after reg_req fell");
           reg_state = REG_IDLE;
         end
@@ -2595,11 +2723,90 @@ module rob_tb;
     drain();
   endtask
 
+  // Time from the release of a core reset started in this cycle to the
+  // next reg_clk edge
+  function automatic realtime release_lead();
+    realtime due;
+    due = $realtime - period_ns / 4.0 + release_span - reg_edge;
+    return reg_period_ns * $ceil(due / reg_period_ns) - due;
+  endfunction
+
+  // An access acknowledged just before a core reset, with reg_req held
+  // after reg_ack. The handshake ends by reg_req or by a reg_clk reset at
+  // the reg_clk edge drop from the core domain's release, and a read of
+  // THROTTLE follows at once. The release comes lead ns to lead ns plus
+  // one core cycle ahead of a reg_clk edge.
+  task automatic held_ack_case(bit write, real lead, int drop, bit by_reset);
+    int      stop_at;
+    int      offset;
+    realtime ahead;
+
+    if (release_span <= 0.0)
+      fail("no earlier core reset to time a held acknowledge from");
+    if (!write)
+      reg_store(REG_THROTTLE, 32'h5a);
+    read_after_reset = 0;
+    hold_next        = 1;
+    hold_drop        = drop;
+    hold_by_reset    = by_reset;
+    hold_follow      = !by_reset;
+    reg_post(write, REG_THROTTLE, 32'h5a);
+    stop_at = cycle + 400;
+    while (reg_state != REG_HOLD && cycle < stop_at)
+      step();
+    if (reg_state != REG_HOLD)
+      fail("the access to be held was not acknowledged");
+
+    // rst_n falls one to two reg_clk cycles after the acknowledge
+    run(5);
+    stop_at = cycle + 8;
+    while ((release_lead() < lead || release_lead() >= lead + period_ns) && cycle < stop_at)
+      step();
+    if (cycle >= stop_at)
+      fail($sformatf("no core cycle puts the release %.2f ns ahead of a reg_clk edge", lead));
+
+    reg_post(0, REG_THROTTLE);
+    core_reset_wait();
+    reg_wait();
+    read_after_reset = 1;
+    if (reg_last_rdata != 0)
+      fail($sformatf("THROTTLE read after a held acknowledge and a core reset gave %h, expected 0",
+                     reg_last_rdata));
+
+    // edge and phase as measured
+    offset = int'($floor((hold_drop_edge - release_edge) / reg_period_ns));
+    ahead  = hold_drop_edge - offset * reg_period_ns - release_edge;
+    if (offset != drop)
+      fail($sformatf("held handshake ended at reg_clk edge %0d from the release, planned %0d", offset, drop));
+    if (ahead < lead - 0.002 || ahead > lead + period_ns + 0.002)
+      fail($sformatf("release %.3f ns ahead of a reg_clk edge, planned %.2f ns", ahead, lead));
+    run(12);
+  endtask
+
+  // The handshake ends at each reg_clk edge from four before the core
+  // domain's release to four after it, with the release at one or more
+  // phases of the reg_clk cycle
+  task automatic held_ack_sweep(bit by_reset, int phases);
+    string ended_by;
+
+    for (int phase = 0; phase < phases; phase++)
+      for (int drop = -4; drop <= 4; drop++)
+        held_ack_case(0, 0.2 + 1.7 * phase, drop, by_reset);
+    ended_by = by_reset ? "a reg_clk reset" : "reg_req";
+    $display("INFO held acknowledge ended by %s at reg_clk edges -4 to 4 from the release, %0d phases",
+             ended_by, phases);
+  endtask
+
   task automatic test_reset_core();
     knobs = quiet_knobs();
     run(4);
     reset_mid_traffic(1, 0);
     phase_loop(1, 0);
+
+    // an acknowledge held across a core reset, then a sweep of its end
+    held_ack_case(0, 2.0, 12, 0);
+    held_ack_case(1, 2.0, 12, 0);
+    held_ack_sweep(0, 3);
     reset_full_rob();
 
     // a request raised while the core domain is in reset
@@ -2638,6 +2845,7 @@ module rob_tb;
     run(4);
     reset_mid_traffic(1, 1);
     phase_loop(1, 1);
+    held_ack_sweep(1, 1);
 
     // one reset inside the other
     knobs = traffic_knobs();
