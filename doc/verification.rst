@@ -73,10 +73,16 @@ while groups retire
 register read values                            interface section 6.2
 outputs low during the core reset, from 12      interface section 7
 cycles after ``rst_n`` falls until the release
-``reg_ack`` low while either domain is in       specification section 8.2, interface section 6.3
-reset; ``reg_rdata`` stable while ``reg_ack``
+``reg_ack`` low in a reg_clk reset and from 4   specification section 8.2, interface section 6.3
+reg_clk cycles after ``rst_n`` falls until the
+release; ``reg_rdata`` stable while ``reg_ack``
 is high; a request pending across a core reset
 served after it
+``reg_ack`` rises only while ``reg_req`` is     interface sections 6.1 and 6.3, specification
+high, once a request and not in its first two   section 7
+reg_clk edges; it falls while ``reg_req`` is
+high only in a reset, within 4 reg_clk cycles
+of ``rst_n`` falling
 a constant release latency after ``rst_n``      interface section 7
 rises
 no retire of a group before its own             specification sections 5.5, 6.1 and 8.2
@@ -197,21 +203,31 @@ run                      covers                                           findin
                          allocated; completions of flushed micro-ops in
                          every cycle from D-1 to D+7; allocation at full
                          in the cycle of a whole retire and of a split
-``test=reset_core``      ``rst_n`` for 32 cycles three times in           R6, interface 6.3, 7
-                         mid-traffic with transfers in flight; a core
+``test=reset_core``      ``rst_n`` for 32 cycles three times in           R6, interface 6.1,
+                         mid-traffic with transfers in flight; a core     6.3, 7
                          reset in every reg_clk cycle of a THROTTLE
                          write and of a STATUS read; a request raised
                          during the reset; an allocation offer and a
                          read in the first cycle after each reset; a
                          reset with the ROB full and every group
                          complete, held by a throttle of 255, then a
-                         probe on every index
+                         probe on every index; a read and a THROTTLE
+                         write acknowledged just before a reset, with
+                         ``reg_req`` held 12 reg_clk cycles past the
+                         release; a held read whose handshake ends at
+                         each reg_clk edge from 4 before to 4 after the
+                         release, at three phases of the release in
+                         the reg_clk cycle, and a THROTTLE read at the
+                         next edge
 ``test=reset_reg``       ``reg_rst_n`` for 8 cycles in mid-traffic; in    R6, interface 6.3
                          every cycle of a write and of a read; a request
                          raised during the reset; a read in the first
                          cycle after it
-``test=reset_both``      both resets together in mid-traffic and in every R6
-                         cycle of a transfer; one reset inside the other
+``test=reset_both``      both resets together in mid-traffic and in every R6, interface 6.3
+                         cycle of a transfer; one reset inside the other;
+                         a held read whose handshake a reg_clk reset
+                         ends at each reg_clk edge from 4 before to 4
+                         after the core domain's release
 ``test=random +seed=1``, episodes of random traffic: allocation rate,     all of the above
 ``+seed=2``              live masks with groups of no live slot, latency,
                          long waits, every stop kind, record bursts,
@@ -256,12 +272,21 @@ run                      cycles   RTL (s)  mutant build (s)
 ``test=overflow``        9,312    2.3      3.3
 ``test=regport``         6,236    1.4      2.4
 ``test=collide``         5,986    1.6      2.4
-``test=reset_core``      6,843    2.0      2.6
+``test=reset_core``      12,125   3.0      not run
 ``test=reset_reg``       5,540    1.5      2.3
-``test=reset_both``      6,643    1.9      2.5
+``test=reset_both``      8,807    1.7      not run
 ``test=random +seed=1``  6,328    1.7      2.5
 ``test=random +seed=2``  6,685    1.7      2.5
 ======================== ======== ======== ================
+
+The rows of ``test=reset_core`` and ``test=reset_both`` include the
+held-acknowledge cases. They come from the bench check ``signoff run
+signoff/rob.toml --only bench --out build/signoff/bench_rob``, which
+reports 31.9 s of RTL simulation for the twelve at a load average of
+about 5, and each time is the mean of two repeats of that run's command.
+Before the cases the same repeats took 1.6 s and 1.3 s for 6,900 and
+6,774 cycles (``build/signoff/bench_rob_before``, 33.0 s for the twelve
+at a load average of about 3). The mutant build was not run with them.
 
 The flush run's row includes the window-entry phase. Its time is the
 mean of two runs of one build in the sign-off's simulator, in which the
@@ -342,17 +367,27 @@ model in one place.
   transfer, so every value that the register held from 4 cycles before
   ``reg_req`` rose until ``reg_ack`` was seen is accepted. Across a core
   reset, a read acknowledged after the release must give a value held
-  after it. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
+  after it, also when ``reg_req`` rose less than 4 cycles after the
+  release. In cycle D+1 of a split, ``STATUS`` and ``POINTERS`` may
   still count the old tail.
 * The core domain's outputs are checked low from 12 cycles after
   ``rst_n`` falls, later than interface section 7 gives. Before that,
   commits and redirects must be the predicted ones or none, and once
   one is missing no later one may appear. ``reg_ack`` is checked low
-  from the fifth reg_clk cycle after ``rst_n`` falls until the release,
-  and ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
+  from 4 reg_clk cycles after ``rst_n`` falls until the release, and
+  ``reg_ack`` and ``reg_rdata`` from the third reg_clk cycle of
   ``reg_rst_n``.
+* Once a core reset has dropped ``reg_ack``, the handshake ends when
+  ``reg_req`` falls, so the requester may raise the next request at the
+  next reg_clk edge whatever ``reg_ack`` does then. After any other
+  acknowledge it waits for ``reg_ack`` to fall. A request and its
+  acknowledge each cross a two-flop synchronizer, so ``reg_ack`` may
+  not rise in the first two reg_clk edges that see a request.
 * The testbench requires the same release length for every reset of a
   run.
+* An access acknowledged within 4 reg_clk cycles after ``rst_n`` falls
+  is taken as performed before the core reset (interface section 6.3),
+  so a THROTTLE write acknowledged then reads 0 after the release.
 * After a reg_clk reset that cuts a THROTTLE write, either value is
   accepted until the next read of ``THROTTLE`` settles it.
 * A dropped record cannot be seen at the ports. The oldest record that
