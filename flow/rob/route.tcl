@@ -48,9 +48,22 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Global route
 # ============================================================================
 
-# A gcell edge or two at the notch's inner corner stays a track short, so
-# the route is accepted with that overflow and the detailed router must
-# find the way there. The overflow is reported.
+# Every wire between the top logic and the west leg turns where the
+# vertical channel meets channel 3-4, at the notch's inner corner. The
+# detailed router could not realize a global route that filled those
+# gcells (15 shorts on M5 and M7 there, run 69), so the global route
+# keeps a third of the tracks spare over the junction, the east end of
+# channel 3-4 and the top logic's north-west corner.
+set notch_x [ord::dbu_to_microns [lindex $notch 0]]
+set notch_y [ord::dbu_to_microns [lindex $notch 1]]
+set junction [list [expr {$notch_x - 18.4}] [expr {$notch_y - 3.1}] [expr {$notch_x + 4.0}] [expr {$notch_y + 2.9}]]
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment $junction -layer $layer -adjustment 0.3
+}
+
+# The global route is accepted with the overflow that the spare share
+# leaves at the corner, and the detailed router finds the way there. The
+# overflow is reported.
 global_route -congestion_report_file [file join $flow_dir route_first.congestion.rpt] -allow_congestion -verbose
 estimate_parasitics -global_routing
 read_constraints
