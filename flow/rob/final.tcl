@@ -19,6 +19,18 @@ foreach corner {ss ff} {
 slvt_swap_back $slvt_aim $slvt_batch [expr {$setup_margin + 5.0}]
 
 # ============================================================================
+# Limits on extracted parasitics
+# ============================================================================
+
+# Sign-off's extraction read long broadcasts of the routed top up to 5%
+# over the slew limit where the global routes had met it (run 69), so
+# slew and load are repaired on the extracted routes, with the slice's
+# margins, and the changed nets are routed again.
+repair_routed_timing -rounds 3 -skip_hold \
+  -design_args {-slew_margin 15 -cap_margin 15} \
+  -extract_args [list -ext_model_file [file join $platform_dir rcx_patterns.rules]]
+
+# ============================================================================
 # Checks
 # ============================================================================
 
