@@ -66,7 +66,7 @@ reason = "the ECO moves the commit pins and resizes completion input cells; cell
 # or moved. The instances are counted as the changed-instance report
 # counts them: every instance of the routed base but the fill and decap
 # cells, that is standard cells, well taps, tie cells and the eight
-# slices (19,523 on the base, so 390).
+# slices (19,524 on the base, so 390).
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
