@@ -75,12 +75,12 @@ At 909 ps the base's setup repair also reads the 50% completion budget
 and 10 ps of margin, with the same margin on the fault records, and the
 inputs that reach a clock gate's enable get a plain ``BUFx4f`` at the
 pin in place of the hold delay cell (run 62). On the base of release
-1.3, whose route stage also gives slack beyond its margin back for
-power, the three record-gate enables then keep +60.2, +69.5 and +61.0 ps
+1.3.1, whose route stage also gives slack beyond its margin back for
+power, the three record-gate enables then keep +98.7, +93.3 and +78.4 ps
 at 50% (``g_record[0]`` to ``[2]``), the worst completion register
-+48.6 ps and the worst commit output +71.4 ps after the ECO, at SS with
-one corner loaded, and the ECO resizes no cell (run 68). The tables of this
-section give the base of run 48 at 952 ps.
++162.3 ps and the worst commit output +74.6 ps after the ECO, at SS with
+one corner loaded, and the ECO resizes no cell (run 69). The tables of
+this section give the base of run 48 at 952 ps.
 
 3.1 Commit outputs
 ------------------
@@ -167,25 +167,26 @@ cells, the well taps, the tie cells and the hard instances (the eight
 slices at the top, the two register files in the slice). The budget of
 each level is 2% of that count, rounded down, and the goal
 ``eco_changed_cells`` of each ECO configuration carries the same number.
-The figures of release 1.3 (runs 66 and 68), release 1.2 (runs 57 and
-59), release 1.1 (runs 54 and 55) and release 1.0 (run 48) are given
-below.
+The figures of release 1.3.1 (run 69), release 1.3 (runs 66 and 68),
+release 1.2 (runs 57 and 59), release 1.1 (runs 54 and 55) and release
+1.0 (run 48) are given below. The slice of release 1.3.1 is that of
+release 1.3.
 
-================================= ============ ============ ============ ============ ============ ============ ============ ============
-figure                            top, 1.3     slice, 1.3   top, 1.2     slice, 1.2   top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
-================================= ============ ============ ============ ============ ============ ============ ============ ============
-instances of the base (no fill)   18,823       25,096       19,332       24,118       20,708       23,681       21,676       23,700
-2% of them                        376          501          386          482          414          473          433          474
-cells added                       0            0            0            0            0            0            0            0
-cells resized                     0            0            6            0            6            0            5            0
-cells moved                       0            0            0            0            0            0            0            0
-cells removed                     0            0            0            0            0            0            0            0
-fill cells added                  0            0            1            0            0            0            6            0
-ports moved                       190          0            190          0            190          0            190          0
-clock tree cells changed          0 of 166     0 of 239     0 of 154     0 of 240     0 of 156     0 of 244     0 of 164     0 of 265
-flops moved or added              0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
-nets routed again                 190          0            202          0            202          0            200          0
-================================= ============ ============ ============ ============ ============ ============ ============ ============
+================================= ============ ============ ============ ============ ============ ============ ============ ============ ============
+figure                            top, 1.3.1   top, 1.3     slice, 1.3   top, 1.2     slice, 1.2   top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
+================================= ============ ============ ============ ============ ============ ============ ============ ============ ============
+instances of the base (no fill)   19,523       18,823       25,096       19,332       24,118       20,708       23,681       21,676       23,700
+2% of them                        390          376          501          386          482          414          473          433          474
+cells added                       0            0            0            0            0            0            0            0            0
+cells resized                     0            0            0            6            0            6            0            5            0
+cells moved                       0            0            0            0            0            0            0            0            0
+cells removed                     0            0            0            0            0            0            0            0            0
+fill cells added                  0            0            0            1            0            0            0            6            0
+ports moved                       190          190          0            190          0            190          0            190          0
+clock tree cells changed          0 of 156     0 of 166     0 of 239     0 of 154     0 of 240     0 of 156     0 of 244     0 of 164     0 of 265
+flops moved or added              0 of 1,652   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,570   0 of 1,652   0 of 2,567
+nets routed again                 190          190          0            202          0            202          0            200          0
+================================= ============ ============ ============ ============ ============ ============ ============ ============ ============
 
 5 Procedure
 ===========

@@ -558,9 +558,18 @@ missed setup by 25.6 ps after detailed routing.
 
 Holding the loop, pointers and flush mask at the inner corner was tried
 and gave twice the congestion, because the flush mask and the slices'
-retire outputs then crossed the vertical channel twice. The global route
-of the placed top now has no area over its comfortable capacity and one
-gcell edge three tracks short, at the notch's inner corner.
+retire outputs then crossed the vertical channel twice.
+
+Every wire between the top logic and the west leg turns where the
+vertical channel meets channel 3-4, at the notch's inner corner, and the
+gcells there are full on global routes. The global route keeps 30% of
+the tracks of M2 to M7 spare over the junction, the east end of channel
+3-4 and the top logic's north-west corner (22.4 by 6.0 um), because the
+detailed router could not realize a route that filled them and left 15
+shorts on M5 and M7 there (run 69). The detours make some broadcasts
+longer than their global routes, so the final stage repairs slew and
+load once more on the extracted routes, with the slice's margins of
+15%, and routes the changed nets again (one repeater in run 69).
 
 3.8 Clock of the top
 --------------------

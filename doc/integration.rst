@@ -119,12 +119,12 @@ the OCV derates, from the final clock reports of both levels.
 ================================ ======= ======= ======= ======= ======= =======
 sinks                            SS min  SS max  SS mean FF min  FF max  FF mean
 ================================ ======= ======= ======= ======= ======= =======
-top registers (1,580)            573.0   593.4   584.8   319.4   334.6   326.1
-slice clock pins (8)             364.0   365.7           198.3   204.5
+top registers (1,580)            573.6   606.9   592.0   318.8   350.7   335.0
+slice clock pins (8)             361.0   370.5           206.5   208.9
 slice registers behind the pin   213.3   235.1   223.2   114.1   130.0   122.2
 ================================ ======= ======= ======= ======= ======= =======
 
-The figures are in ps, for release 1.3 at 909 ps. The clock stage's
+The figures are in ps, for release 1.3.1 at 909 ps (run 69). The clock stage's
 plan is 580 to 640 ps for the top's registers and 355 to 385 ps for the
 slice pins, with the slice's mean at most 235 ps (floorplan document,
 section 3.8). The project's flat clock check, which links both routed
@@ -133,23 +133,22 @@ levels and removes the derates, gives the latest arrivals below.
 =========== ====== ============================== ================ ===========
 clock       corner sinks                          range (ps)       skew (ps)
 =========== ====== ============================== ================ ===========
-core_clk    SS     21,028 register and macro pins 572.6 to 613.7   41.1
-core_clk    FF     21,028 register and macro pins 312.7 to 341.9   29.2
-reg_clk     SS     55 registers                   115.4 to 118.1   2.7
-reg_clk     FF     55 registers                   69.1 to 72.5     3.4
+core_clk    SS     21,028 register and macro pins 570.7 to 619.6   48.9
+core_clk    FF     21,028 register and macro pins 319.5 to 356.6   37.1
+reg_clk     SS     55 registers                   91.7 to 95.8     4.0
+reg_clk     FF     55 registers                   54.9 to 58.2     3.3
 =========== ====== ============================== ================ ===========
 
-The insertion at the ``clk`` port is therefore 572.6 to 613.7 ps at SS
-and 312.7 to 341.9 ps at FF, within the block's 640 ps, and these are
+The insertion at the ``clk`` port is therefore 570.7 to 619.6 ps at SS
+and 319.5 to 356.6 ps at FF, within the block's 640 ps, and these are
 the ranges to balance rename and the execution cluster against at the
 1.10 GHz grade. Release 1.2 (952 ps, run 59) gave 566.7 to 614.6 ps at
 SS and 313.1 to 346.9 ps at FF. The top's registers sit 12 ps behind
 the slices' registers, so that their routed mean stays inside the
-plan. The ECO changed none of the 166 clock tree cells and moved no
+plan. The ECO changed none of the 156 clock tree cells and moved no
 flop. Its flat figures are the same as the base's, and its top
-registers have a mean of 585.0 ps at SS. The figures are those of the
-slice of run 66 and of the top of run 68, whose route stage gives slack
-back for power and left the tree's cells as they were.
+registers have a mean of 592.2 ps at SS. The figures are those of the
+slice of run 66 and of the top of run 69.
 
 4 Resets
 ========
