@@ -175,7 +175,7 @@ release 1.3.
 ================================= ============ ============ ============ ============ ============ ============ ============ ============ ============
 figure                            top, 1.3.1   top, 1.3     slice, 1.3   top, 1.2     slice, 1.2   top, 1.1     slice, 1.1   top, 1.0     slice, 1.0
 ================================= ============ ============ ============ ============ ============ ============ ============ ============ ============
-instances of the base (no fill)   19,523       18,823       25,096       19,332       24,118       20,708       23,681       21,676       23,700
+instances of the base (no fill)   19,524       18,823       25,096       19,332       24,118       20,708       23,681       21,676       23,700
 2% of them                        390          376          501          386          482          414          473          433          474
 cells added                       0            0            0            0            0            0            0            0            0
 cells resized                     0            0            0            6            0            6            0            5            0
