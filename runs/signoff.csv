@@ -2,36 +2,36 @@ name,figure,value
 rob,bench_completion_to_commit_cycles,5
 rob,bench_fault_to_redirect_cycles,5
 rob,bench_retired_groups_per_kcycle,1000
-rob,cell_area_um2,1721.02
+rob,cell_area_um2,1908.65
 rob,core_area_um2,96639.5
 rob,die_area_um2,96648
 rob,excepted_endpoints,320
 rob,exceptions,14
-rob,hold_slack_ns,0.00997
+rob,hold_slack_ns,0.009741
 rob,max_delays_ns,15.909
 rob,period_ns,0.909
-rob,power_mw,192.196
-rob,setup_slack_ns,0.022708
-rob,synth_cells,4863
+rob,power_mw,193.507
+rob,setup_slack_ns,0.034314
+rob,synth_cells,4829
 rob,timed_endpoints,16470
-rob,wire_length_um,599369
+rob,wire_length_um,631458
 rob_eco,bench_completion_to_commit_cycles,5
 rob_eco,bench_fault_to_redirect_cycles,5
 rob_eco,bench_retired_groups_per_kcycle,1000
-rob_eco,cell_area_um2,1721.02
+rob_eco,cell_area_um2,1908.65
 rob_eco,core_area_um2,96639.5
 rob_eco,die_area_um2,96648
 rob_eco,eco_changed_cells,0
 rob_eco,excepted_endpoints,320
 rob_eco,exceptions,14
-rob_eco,hold_slack_ns,0.00997
+rob_eco,hold_slack_ns,0.009741
 rob_eco,max_delays_ns,15.909
 rob_eco,period_ns,0.909
-rob_eco,power_mw,192.426
-rob_eco,setup_slack_ns,0.022708
-rob_eco,synth_cells,4863
+rob_eco,power_mw,193.731
+rob_eco,setup_slack_ns,0.034314
+rob_eco,synth_cells,4829
 rob_eco,timed_endpoints,16470
-rob_eco,wire_length_um,608251
+rob_eco,wire_length_um,640304
 rob_slice,bench_completion_to_commit_cycles,5
 rob_slice,bench_fault_to_redirect_cycles,5
 rob_slice,bench_retired_groups_per_kcycle,1000
