@@ -200,27 +200,30 @@ supply pins are its M9 straps, fed at the feed points of the floorplan
 document, section 3.5. Each slice has its supply pins on M6, joined to
 the top's mesh through M7. The power at the testbench's workload and
 the static drop at the typical corner (0.7 V) of the releases are
-given below, from runs 66 and 68 (release 1.3 at 909 ps, commit
-a27c9a2), run 59 (release 1.2, commit 1233317), run 55 (release 1.1,
-commit c654376) and run 50 (release 1.0, commit 240d4d2). Every figure
+given below, from run 69 (release 1.3.1 at 909 ps, commits 31edef1
+and 3b9e104), runs 66 and 68 (release 1.3, commit a27c9a2), run 59
+(release 1.2, commit 1233317), run 55 (release 1.1, commit c654376) and
+run 50 (release 1.0, commit 240d4d2). Every figure
 that includes the register files rests on their typical-only model and
 is an estimate.
 
-===================== ========= ========= ========= ========= ============= ============= =============
-level                 power 1.3 power 1.2 power 1.1 power 1.0 drop 1.3      drop 1.2      drop 1.0
-                      (mW)      (mW)      (mW)      (mW)      VDD, VSS      VDD, VSS      VDD, VSS
-===================== ========= ========= ========= ========= ============= ============= =============
-``rob_slice``         22.61     22.00     22.05     24.81     0.95%, 0.96%  0.93%, 0.93%  0.93%, 0.93%
-``rob`` (whole block) 192.20    187.29    189.15    211.92    1.80%, 1.40%  1.76%, 1.37%  1.98%, 1.54%
-===================== ========= ========= ========= ========= ============= ============= =============
+===================== =========== ========= ========= ========= ========= ============= ============= =============
+level                 power 1.3.1 power 1.3 power 1.2 power 1.1 power 1.0 drop 1.3.1    drop 1.3      drop 1.2
+                      (mW)        (mW)      (mW)      (mW)      (mW)      VDD, VSS      VDD, VSS      VDD, VSS
+===================== =========== ========= ========= ========= ========= ============= ============= =============
+``rob_slice``         22.61       22.61     22.00     22.05     24.81     0.95%, 0.96%  0.95%, 0.96%  0.93%, 0.93%
+``rob`` (whole block) 193.51      192.20    187.29    189.15    211.92    1.81%, 1.40%  1.80%, 1.40%  1.76%, 1.37%
+===================== =========== ========= ========= ========= ========= ============= ============= =============
 
-The ECO revision of release 1.3 draws 192.43 mW, because its commit
-nets to the west edge are longer. The drop of release 1.1 is that of
-release 1.2. Of the slice's 22.00 mW in release 1.2,
+The ECO revision of release 1.3.1 draws 193.73 mW (release 1.3: 192.43 mW),
+because its commit nets to the west edge are longer. The drop of
+release 1.1 is that of release 1.2, and release 1.0 dropped 1.98% and
+1.54% at the top. Of the slice's 22.00 mW in release 1.2,
 5.4 mW is its two register files and 12.0 mW the 6 mW a macro that
 sign-off adds for each of them. The top's own cells take 11.3 mW in
-release 1.2 and 11.30 mW in release 1.3, whose route stage gives slack
-back for power.
+release 1.2, 11.30 mW in release 1.3, whose route stage gives slack
+back for power, and 12.60 mW in release 1.3.1, whose wires go round the
+spare tracks at the inner corner.
 Release 1.1 reads the fault register file only for a group of kind 10
 (specification section 11.1), and release 1.2 has fewer and slower
 cells after the LVT-first repair (run 57). The static IR-drop limit of
@@ -235,8 +238,9 @@ the parent grid must provide the following.
   rail, each a 16 um landing that covers three straps of its rail.
   Fewer points, or points moved off the positions' columns, void the
   figures above.
-* It carries 275 mA a rail at the workload of release 1.3 (192.20 mW
-  at 0.7 V), 268 mA in release 1.2 and 303 mA in release 1.0. In
+* It carries 276 mA a rail at the workload of release 1.3.1 (193.51 mW
+  at 0.7 V), 275 mA in release 1.3, 268 mA in release 1.2 and 303 mA in
+  release 1.0. In
   release 1.2 each slice position draws 31.4 mA through its five
   points of a rail (6.3 mA a point on average), and the top logic's
   position 16.1 mA (3.2 mA a point). These shares follow from the

@@ -57,6 +57,9 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 66 make signoff 1.3, slice      sign-off     20.4   0        9.0    -        0   3,306
 67 release run, 1.3 slice       sign-off     20.4   0        9.0    -        0   3,306
 68 whole runs 1.3, top          sign-off     22.7   0        10.0   -        0   1,721
+69 top, spare tracks at corner  final        29.4   0        9.9    0        0   2,027
+69 make signoff 1.3.1, slice    sign-off     20.4   0        9.0    -        0   3,306
+69 whole runs 1.3.1, top        sign-off     34.3   0        9.7    -        0   1,909
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -96,6 +99,12 @@ slack back for power, on the build of run 66; runs/signoff.csv holds
 the figures of run 66 for the slice's two revisions and of run 68 for
 the top's two revisions, and runs/release the verdict lines of the
 release runs of release 1.3 (runs 67 and 68).
+Rows 69 give the layout's own final report of the top of release 1.3.1,
+whose route stage keeps spare tracks at the inner corner, and sign-off's
+figures of the slice from the clean build of commit 31edef1 and of the
+top after the final stage's slew repair (commit 3b9e104);
+runs/signoff.csv now holds the figures of run 69 for all four
+configurations.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.

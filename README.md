@@ -17,7 +17,52 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 
 ## Status
 
-**Release 1.3 is not signed off.** Release 1.3 is the design of commit
+**Release 1.3.1 is not signed off.** Release 1.3.1 is release 1.3 with
+the register port repaired and its top laid out again, at commit
+3b9e104. After a core reset had dropped `reg_ack`, the port raised it
+again for the access already acknowledged, and a request raised just
+after the release could take that acknowledge with the old data
+(interface document, sections 6.1 and 6.3). `reg_ack` now keeps its own
+state and never rises again for an access whose acknowledge a reset
+dropped (commit f4d0339). The testbench's register-port monitor and its
+held-acknowledge cases fail on the old port and pass on the new one
+(run 69).
+
+The slice is unchanged. The top's new placement left 15 shorts where
+the vertical channel meets channel 3-4 at the notch's inner corner, so
+its global route now keeps 30% of the tracks spare there (commit
+152f58f), and the detours made three broadcasts miss sign-off's slew
+limit, so its final stage repairs slew and load on the extracted routes
+(commit e6d62ba). `make signoff SIGNOFF_RECORD=--record` built both
+levels and both revisions from a clean checkout of commit 31edef1 with
+an empty build folder and made the slices' whole runs there. The top's
+final stage and ECO were then redone on a copy of that build at commit
+3b9e104, where the tops' whole runs, the routed proofs and the
+project's own checks were made (run 69). Every whole run ends OPEN, on
+the mutant share and, at the tops, on the levels check that waits for
+the slice.
+
+The top's figures against release 1.3 (runs 68 and 69) are given below.
+The longer wires round the inner corner take the top's own cells from
+11.29 to 12.60 mW, and the block stays under its 195.0 mW goal.
+
+- Block power 193.51 mW at the base and 193.73 mW at the ECO revision
+  (release 1.3: 192.20 and 192.43 mW).
+- Sign-off setup +34.3 ps (+22.7 ps) and hold +9.7 ps at FF (+10.0 ps),
+  both revisions; flat setup +30.0 ps and flat hold at FF +3.9 ps
+  (+29.9 and +10.2 ps); next-head loop +91.1 ps (+87.0 ps).
+- The top's SLVT share is 17.8% (11.9%), all cells 9.3% (8.9%).
+- The ECO changes no instance of 19,524 (budget 390), no clock tree cell
+  and no flop, and the record-gate enables keep +78.4 to +98.7 ps at
+  the late change's 50%.
+
+The release runs of release 1.3.1 were not made in full (run 69).
+
+The testbench is no longer locked. This release adds only the register
+port's cases, so the mutant share stays at 73.3% of 30 at both levels,
+with the survivors of release 1.3.
+
+Release 1.3 is the design of commit
 a27c9a2 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
 outlines, clocks, modes, port names and port budgets of release 1.2
 and every other target of it, the power goals included. Its slice is
@@ -32,8 +77,8 @@ layouts, netlists and parasitics at both levels and in both revisions
 (run 68). Every whole run ends
 OPEN, on the mutant share and, at the tops, on the levels check that
 waits for the slice, and every release run fails on the mutant share
-and, at the tops, on levels (runs 67 and 68). What changed against release 1.2 is the
-synthesis and layout:
+and, at the tops, on levels (runs 67 and 68). What changed in release 1.3 against release 1.2 is the synthesis and
+layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
   and 30 ps of useful skew for its late completion inputs, and its
@@ -59,18 +104,11 @@ synthesis and layout:
   uses the input rules (run 63), and CI starts its longest job first
   (run 64).
 
-The mutant check stays open at both levels: 73.3% of 30 where 85% is
-asked, with every remaining survivor listed below with what it rests
-on. The testbench is locked as it stood after release 1.2, so this
-release could not add tests. The tops' levels check waits for the
-slice. Every open item stands in [signoff/pending](signoff/pending)
-with its figure.
-
 Every port budget is a share of the period, while uncertainty, hold,
 insertion delay and skew limits are absolute, and the power is
 measured at 909 ps. By that arithmetic a layout that meets the timing
-targets at 909 ps also meets those of the 1.05 GHz grade, but release
-1.3 was not timed at 952 ps, and its power at 952 ps was not measured.
+targets at 909 ps also meets those of the 1.05 GHz grade, but releases
+1.3 and 1.3.1 were not timed at 952 ps, and its power at 952 ps was not measured.
 Release 1.2 stays the design closed and judged at 952 ps, built from
 its own commit.
 
@@ -102,6 +140,10 @@ The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
   power at the ECO revision, the power recovery at the top, the whole
   runs of the new top, the slice's utilization, and the release runs
   of the slice's ECO revision and both tops.
+- Run 69: the register port's repair and its testbench cases, the
+  top's route and final stages, `make signoff SIGNOFF_RECORD=--record`
+  from a clean checkout of commit 31edef1, and the tops' whole runs
+  after the final stage's repair (commit 3b9e104).
 
 Verdict lines are in [runs/signoff](runs/signoff) (whole runs) and
 [runs/release](runs/release) (release runs), recorded figures in
@@ -111,64 +153,65 @@ reports in [runs/eco](runs/eco). SS is 0.63 V and 100 C, with 5% OCV.
 The register file has a typical-only model, so every figure that rests
 on it (macro timing, power, IR drop) is an estimate.
 
-The targets of releases 1.2 and 1.3 are given below side by side,
-release 1.2 at 952 ps from run 59 (commit 1233317) and release 1.3 at
-909 ps from run 66 for the slice (commit a81e8c0) and run 68 for the
-top (commit a27c9a2). Flat figures come from the project's own checks
+The targets of releases 1.2, 1.3 and 1.3.1 are given below side by
+side, release 1.2 at 952 ps from run 59 (commit 1233317), release 1.3
+at 909 ps from run 66 for the slice (commit a81e8c0) and run 68 for the
+top (commit a27c9a2), and release 1.3.1 from run 69 (commits 31edef1
+and 3b9e104). Flat figures come from the project's own checks
 on the routed netlists of both levels. The slice's two revisions have
 the same layout and the same figures.
 
-| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (runs 66 and 68) |
+| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (runs 66 and 68) | release 1.3.1, 909 ps (run 69) |
+|---|---|---|---|---|---|
+| power at the workload | slice <= 22.8 mW, block <= 195.0 mW | slice | 22.00 mW | **22.61 mW** | **22.61 mW** |
+| | | top, base / ECO | 187.29 / 187.51 mW | **192.20 / 192.43 mW** | **193.51 / 193.73 mW** |
+| setup slack at SS | >= 0 | slice | +27.9 ps | +20.4 ps | +20.4 ps |
+| | | top, base / ECO | +49.4 / +8.6 ps | +22.7 / +22.7 ps | +34.3 / +34.3 ps |
+| | | flat, base / ECO | +52.8 / +17.9 ps | +29.9 / +29.9 ps | +30.0 / +31.3 ps |
+| | | next-head loop, flat | +131.9 ps | +87.0 ps | +91.1 ps |
+| hold slack at SS and FF | >= 0 | slice | +7.6 ps | +9.0 ps | +9.0 ps |
+| | | top, base / ECO | +9.8 / +9.8 ps | +10.0 / +10.0 ps | +9.7 / +9.7 ps |
+| | | flat at FF, base / ECO | +7.5 / +4.8 ps | +10.2 / +10.2 ps | +3.9 / +4.0 ps |
+| record-gate enables at 50% | >= 0 | top, base / ECO | -64 to -84 ps moved to 909 ps (design review V2) | +60.2 to +69.5 / same | +78.4 to +98.7 / same |
+| clock insertion | flat <= 640 ps; plan: slice mean <= 235 ps, slice pins 355 to 385 ps, top registers 580 to 640 ps | slice, mean | 217.3 ps | 221.7 ps | 221.7 ps |
+| | | slice pins | 359.0 to 369.8 ps | 364.0 to 365.7 ps | 361.0 to 370.5 ps |
+| | | top, mean, base / ECO | 590.3 / 590.4 ps | 582.9 / 583.1 ps | 592.0 / 592.2 ps |
+| | | flat | 614.6 ps | 613.7 ps | 619.6 ps |
+| clock skew | slice <= 50 ps, flat <= 120 ps | slice | 25.4 ps | 22.1 ps | 22.1 ps |
+| | | top, base / ECO | 31.6 / 31.6 ps | 22.1 / 20.6 ps | 35.4 / 35.4 ps |
+| | | flat, base / ECO | 47.9 / 47.9 ps | 41.1 / 41.1 ps | 48.9 / 48.9 ps |
+| groups retired per 1,000 cycles | >= 1000 | both levels | 1000 | 1000 | 1000 |
+| completion to commit | <= 6 cycles | both levels | 5 | 5 | 5 |
+| fault to redirect | <= 5 cycles | both levels | 5 | 5 | 5 |
+| completion and commit budgets | 40% base, 50% ECO | top | 40%, 50% (own check `port_budget`) | 40%, 50% (own check `port_budget`) | 40%, 50% (own check `port_budget`) |
+| SLVT share of cells | <= 28% (plan: 20% at each level) | slice | 10.7% | 8.6% | 8.6% |
+| | | top, base / ECO | 3.0% / 3.1% | 11.9% / 11.9% | 17.8% / 17.8% |
+| | | all cells | 10.1% | 8.9% | 9.3% |
+| utilization of the synthesized slice | 62% at RTL freeze | slice | 62.3% | **63.9% (listed miss)** | **63.9% (listed miss)** |
+| die area of the slice | <= 5,375 um2 | slice | 5,374.8 um2 | 5,374.8 um2 | 5,374.8 um2 |
+| channels between slices | <= 12 um | top | 12.0 and 11.88 um | 12.0 and 11.88 um | 12.0 and 11.88 um |
+| static IR drop, VDD / VSS | slice 1%, top 2% | slice | 0.93% / 0.93% | 0.95% / 0.96% | 0.95% / 0.96% |
+| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | 1.80% / 1.40%, 1.80% / 1.40% | 1.81% / 1.40%, 1.81% / 1.40% |
+| router and DRC markers | 0 | both levels, both revisions | 0, 0 | 0, 0 | 0, 0 |
+| coverage of lines and branches | >= 90% | slice / top | 100%, 100% / 100%, 99.4% | 100%, 100% / 100%, 99.4% | 100%, 100% / 100%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 in control | slice | **73.3% (open)**, 80% | **73.3% (open)**, 80% | **73.3% (open)**, 80% |
+| | | top | **73.3% (open)**, 70% | **73.3% (open)**, 70% | **73.3% (open)**, 70% |
+| gate simulation | passes | both levels | 24 of 24 | 24 of 24 | 24 of 24 |
+| cells synthesized | planned 18,500 a slice, 4,800 top | slice / top | 18,480 / 4,837 | 19,307 / 4,863 | 19,307 / 4,829 |
+| instances changed by the ECO | <= 2% of the base's instances but fill | top | 6 of 19,332 (budget 386) | 0 of 18,823 (budget 376) | 0 of 19,524 (budget 390) |
+| | | slice | 0 of 24,118 (budget 482) | 0 of 25,096 (budget 501) | 0 of 25,096 (budget 501) |
+| netlists equal to the RTL | proved | both levels, both revisions | proved | proved | proved |
+
+The verdicts of the whole runs and release runs of releases 1.3.1 and
+1.3 are given below. Release 1.2's whole runs (run 59) and release runs
+(run 60) all ended OPEN or FAIL on the mutant share.
+
+| configuration | whole run, 1.3.1 | release run, 1.3.1 | whole run, 1.3 | release run, 1.3 |
 |---|---|---|---|---|
-| power at the workload | slice <= 22.8 mW, block <= 195.0 mW | slice | 22.00 mW | **22.61 mW** |
-| | | top, base / ECO | 187.29 / 187.51 mW | **192.20 / 192.43 mW** |
-| setup slack at SS | >= 0 | slice | +27.9 ps | +20.4 ps |
-| | | top, base / ECO | +49.4 / +8.6 ps | +22.7 / +22.7 ps |
-| | | flat, base / ECO | +52.8 / +17.9 ps | +29.9 / +29.9 ps |
-| | | next-head loop, flat | +131.9 ps | +87.0 ps |
-| hold slack at SS and FF | >= 0 | slice | +7.6 ps | +9.0 ps |
-| | | top, base / ECO | +9.8 / +9.8 ps | +10.0 / +10.0 ps |
-| | | flat at FF, base / ECO | +7.5 / +4.8 ps | +10.2 / +10.2 ps |
-| record-gate enables at 50% | >= 0 | top, base / ECO | -64 to -84 ps moved to 909 ps (design review V2) | +60.2 to +69.5 / same |
-| clock insertion | flat <= 640 ps; plan: slice mean <= 235 ps, slice pins 355 to 385 ps, top registers 580 to 640 ps | slice, mean | 217.3 ps | 221.7 ps |
-| | | slice pins | 359.0 to 369.8 ps | 364.0 to 365.7 ps |
-| | | top, mean, base / ECO | 590.3 / 590.4 ps | 582.9 / 583.1 ps |
-| | | flat | 614.6 ps | 613.7 ps |
-| clock skew | slice <= 50 ps, flat <= 120 ps | slice | 25.4 ps | 22.1 ps |
-| | | top, base / ECO | 31.6 / 31.6 ps | 22.1 / 20.6 ps |
-| | | flat, base / ECO | 47.9 / 47.9 ps | 41.1 / 41.1 ps |
-| groups retired per 1,000 cycles | >= 1000 | both levels | 1000 | 1000 |
-| completion to commit | <= 6 cycles | both levels | 5 | 5 |
-| fault to redirect | <= 5 cycles | both levels | 5 | 5 |
-| completion and commit budgets | 40% base, 50% ECO | top | 40%, 50% (own check `port_budget`) | 40%, 50% (own check `port_budget`) |
-| SLVT share of cells | <= 28% (plan: 20% at each level) | slice | 10.7% | 8.6% |
-| | | top, base / ECO | 3.0% / 3.1% | 11.9% / 11.9% |
-| | | all cells | 10.1% | 8.9% |
-| utilization of the synthesized slice | 62% at RTL freeze | slice | 62.3% | **63.9% (listed miss)** |
-| die area of the slice | <= 5,375 um2 | slice | 5,374.8 um2 | 5,374.8 um2 |
-| channels between slices | <= 12 um | top | 12.0 and 11.88 um | 12.0 and 11.88 um |
-| static IR drop, VDD / VSS | slice 1%, top 2% | slice | 0.93% / 0.93% | 0.95% / 0.96% |
-| | | top, base / ECO | 1.76% / 1.37%, 1.76% / 1.37% | 1.80% / 1.40%, 1.80% / 1.40% |
-| router and DRC markers | 0 | both levels, both revisions | 0, 0 | 0, 0 |
-| coverage of lines and branches | >= 90% | slice / top | 100%, 100% / 100%, 99.4% | 100%, 100% / 100%, 99.4% |
-| mutants caught | 85% of 30, 70% of 20 in control | slice | **73.3% (open)**, 80% | **73.3% (open)**, 80% |
-| | | top | **73.3% (open)**, 70% | **73.3% (open)**, 70% |
-| gate simulation | passes | both levels | 24 of 24 | 24 of 24 |
-| cells synthesized | planned 18,500 a slice, 4,800 top | slice / top | 18,480 / 4,837 | 19,307 / 4,863 |
-| instances changed by the ECO | <= 2% of the base's instances but fill | top | 6 of 19,332 (budget 386) | 0 of 18,823 (budget 376) |
-| | | slice | 0 of 24,118 (budget 482) | 0 of 25,096 (budget 501) |
-| netlists equal to the RTL | proved | both levels, both revisions | proved | proved |
-
-The verdicts of release 1.3's whole runs and release runs are given
-below. Release 1.2's whole runs (run 59) and release runs (run 60) all
-ended OPEN or FAIL on the mutant share.
-
-| configuration | whole run | release run |
-|---|---|---|
-| `rob_slice` | OPEN: 27 passed, mutants open (run 66) | FAIL: 28 passed, mutants failed (run 67) |
-| `rob_slice_eco` | OPEN: 28 passed, mutants open (run 66) | FAIL: 29 passed, mutants failed (run 68) |
-| `rob` | OPEN: 27 passed, mutants and levels open (run 68) | FAIL: 28 passed, mutants and levels failed, record passed (run 68) |
-| `rob_eco` | OPEN: 28 passed, mutants and levels open (run 68) | FAIL: 29 passed, mutants and levels failed, record passed (run 68) |
+| `rob_slice` | OPEN: 27 passed, mutants open (run 69) | not made | OPEN: 27 passed, mutants open (run 66) | FAIL: 28 passed, mutants failed (run 67) |
+| `rob_slice_eco` | OPEN: 28 passed, mutants open (run 69) | not made | OPEN: 28 passed, mutants open (run 66) | FAIL: 29 passed, mutants failed (run 68) |
+| `rob` | OPEN: 27 passed, mutants and levels open (run 69) | not made | OPEN: 27 passed, mutants and levels open (run 68) | FAIL: 28 passed, mutants and levels failed, record passed (run 68) |
+| `rob_eco` | OPEN: 28 passed, mutants and levels open (run 69) | not made | OPEN: 28 passed, mutants and levels open (run 68) | FAIL: 29 passed, mutants and levels failed, record passed (run 68) |
 
 A release run may leave nothing open, so every release run fails on
 the whole draw's mutant share, and the tops also on levels. The whole
@@ -179,7 +222,9 @@ alone (195.10 mW against 195.0 mW).
 The mutants that survive and what each rests on are given below (whole
 runs of run 59 at both levels, of run 66 at the slice and of run 68 at
 the top, whose draws and survivors are the same, with the formal checks
-of run 63 at 8 groups). A bound of N cycles covers the first N cycles from reset.
+of run 63 at 8 groups). Run 69 caught 22 of 30 at both levels again,
+with survivors of the same kinds. A bound of N cycles covers the first
+N cycles from reset.
 
 | survivor | level | rests on |
 |---|---|---|
@@ -196,7 +241,7 @@ of run 63 at 8 groups). A bound of N cycles covers the first N cycles from reset
 
 The late change moves the commit bus into the north strip's mouth on
 the west edge and tightens the completion and commit budgets to 50%
-([doc/eco.rst](doc/eco.rst)). On the base of release 1.3 the ECO moves
+([doc/eco.rst](doc/eco.rst)). On the base of release 1.3.1 the ECO moves
 190 pins, reroutes 190 nets, resizes no cell and leaves every clock
 tree cell and flop where it was; the slice is unchanged.
 
@@ -247,9 +292,10 @@ folder `build/` may be a link to a cache folder.
   show (runs 59 and 60), and the formal checks of runs 61 and 63, whose
   bounds (20 to 25 cycles in run 63) stop short of the record of a
   reallocated group and of the reuse of an index, and whose unbounded
-  attempts are undecided. The testbench is locked in this release. The
-  per-index decoder of slice 4 would need a longer bench than sign-off
-  allows.
+  attempts are undecided. The testbench is no longer locked, but
+  release 1.3.1 repairs the register port only and adds no test for a
+  survivor. The per-index decoder of slice 4 would need a longer bench
+  than sign-off allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
 - The slice's synthesized netlist fills 63.9% of its outline, against
@@ -259,49 +305,64 @@ folder `build/` may be a link to a cache folder.
   a slice against the goal of 22.8 mW, and every synthesis with a
   power price tried gives 63.1% or more (run 68). The floorplan check
   reports the item as a listed miss.
-- Release 1.3's top was not rebuilt by a whole `make signoff` from a
-  clean checkout. Its slice is run 66's clean build, and its top was
-  routed again on that build with the new route stage (run 68). A
-  clean build of the layouts from commit 44d251d gave the same files,
-  but sign-off did not run on that build.
+- Release 1.3.1's whole `make signoff` from a clean checkout of
+  commit 31edef1 built every layout and made the slices' whole runs,
+  but its top failed sign-off's slew limit on three pins (CI on that
+  commit showed it), so the top's final stage and ECO were redone at
+  commit 3b9e104 on a copy of that build, where the tops' whole runs
+  were made (run 69). No single clean `make signoff` of commit 3b9e104
+  was run.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
   the ECO configuration's 50% entries, so its `sdc` check passes on the
   base's constraints (runs 47, 50 and 55, and again at 909 ps on the
   base of run 62, where the check passes with the ECO's budgets left at
-  40%, and again in run 68). The project's check `port_budget`
+  40%, and again in runs 68 and 69). The project's check `port_budget`
   holds the ECO revision's constraints to 50% in its place.
 - Sign-off limit (pending row `eco_frozen_start`): sign-off's layout
   tool cannot read the project's routed databases (schema revision
-  0.139 against 0.129, tried again on the base of run 62 and in run
-  68), so the ECO's
+  0.139 against 0.129, tried again on the base of run 62 and in runs
+  68 and 69), so the ECO's
   frozen tables start from the base's DEF (top) or routed netlist
   (slice, whose DEF equals the base's). The slice's unchanged placement
   and wires are shown by the ECO's changed-instance report.
-- The block draws 192.20 mW at the base and 192.43 mW at the ECO
+- The block draws 193.51 mW at the base and 193.73 mW at the ECO
   revision, against 195.0 mW. The slice's power (22.61 mW) leaves
   0.19 mW under its goal, which the eight slices multiply.
 - The slice's setup margin is +20.4 ps at sign-off and the flat
-  loop's +87.0 ps (release 1.2: +27.9 and +131.9 ps at 952 ps).
+  loop's +91.1 ps (release 1.2: +27.9 and +131.9 ps at 952 ps).
 - The top's power recovery judges cells on global routes. The flush
   mask to the far slices is kept from it, because it missed by 25.6 ps
   after detailed routing without that rule (run 68), and other long
-  broadcasts may move the same way in another layout. The top's setup
-  margin at sign-off fell from +43.0 to +22.7 ps, on the completion
-  fault broadcast into `u_slice_7`.
+  broadcasts may move the same way in another layout. Release 1.3.1's
+  top has +34.3 ps at sign-off, from `lsf_record[167]` into a fault
+  record register.
 - The clock stage's estimate of the slice pins and the top's registers
   moved by -17 to +12 ps in routing from one build to the next (run 62),
-  against a pin range of 30 ps. The pins of release 1.3 sit at 364.0 to
-  365.7 ps and the top's registers at a mean of 584.8 ps, both inside
-  the plan, but another layout may land outside it.
+  against a pin range of 30 ps. The pins of release 1.3.1 sit at 361.0
+  to 370.5 ps and the top's registers at a mean of 592.0 ps, both
+  inside the plan, but another layout may land outside it.
+- The gcells at the notch's inner corner are full on global routes. The
+  spare share that lets the detailed router close there was found on
+  one placement, where the same share over the junction alone left 7
+  markers (run 69), and another placement may need more.
+- The flat hold margin at FF is +3.9 ps at the base and +4.0 ps at the
+  ECO revision (release 1.3: +10.2 ps), inside the slices.
+- The testbench's held-acknowledge sweep puts the core domain's release
+  at three places in the reg_clk cycle in `reset_core` and one in
+  `reset_both`, each run starts the two clocks at one alignment, and
+  after a reset has dropped `reg_ack` the testbench raises the next
+  request at the next edge whatever `reg_ack` does then (verification
+  document, section 5).
 - The feed points of the core's grid stand 25.6 um apart (run 46).
   Integration notes section 6 gives what the parent grid must provide.
 - CI (`make ci`) took 56 minutes at four threads with its new order and
   64 before it (run 64, commit 504e854), and 39 minutes at three jobs
   in a fresh clone with an empty home folder on commit 974f442 and 37
   minutes at two jobs on commit 44d251d, each beside two sign-off runs
-  (run 68), against the aim of 30 minutes; the top's mutant check alone
-  takes 53 minutes at two jobs.
+  (run 68), and 62 minutes at two jobs on commit 3b9e104 beside the two
+  whole runs of the top (run 69), against the aim of 30 minutes; the
+  top's mutant check alone takes 53 minutes at two jobs.
 - Weaknesses: the drain queue's flush kill, its retire rule and the
   pointers' last-group term are redundant at the ports; the testbench
   changes inputs after the rising edge only; the bench's twelve runs
