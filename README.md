@@ -292,10 +292,9 @@ folder `build/` may be a link to a cache folder.
   show (runs 59 and 60), and the formal checks of runs 61 and 63, whose
   bounds (20 to 25 cycles in run 63) stop short of the record of a
   reallocated group and of the reuse of an index, and whose unbounded
-  attempts are undecided. The testbench is no longer locked, but
-  release 1.3.1 repairs the register port only and adds no test for a
-  survivor. The per-index decoder of slice 4 would need a longer bench
-  than sign-off allows.
+  attempts are undecided. Release 1.3.1 adds no test for a survivor.
+  The per-index decoder of slice 4 would need a longer bench than
+  sign-off allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
 - The slice's synthesized netlist fills 63.9% of its outline, against
