@@ -62,23 +62,22 @@ The testbench is no longer locked. This release adds only the register
 port's cases, so the mutant share stays at 73.3% of 30 at both levels,
 with the survivors of release 1.3.
 
-Release 1.3 is the design of commit
-a27c9a2 at the core's 1.10 GHz grade (909 ps), with the RTL, floorplan,
-outlines, clocks, modes, port names and port budgets of release 1.2
-and every other target of it, the power goals included. Its slice is
-that of commit a81e8c0, which `make signoff` rebuilt from a clean
-checkout (run 66). Its top differs from a81e8c0 in one step: the route
-stage now gives setup slack beyond its margin back for power, as the
-slice's does, because the ECO revision of the a81e8c0 top drew 195.10 mW
-against the block's goal of 195.0 mW (run 68). The top of a27c9a2 was
-routed again on the build of run 66, and a clean build of the layouts
-from commit 44d251d in an empty build folder gave the same
+Release 1.3 is the design of commit a27c9a2 at the core's 1.10 GHz
+grade (909 ps), with the register port's defect above, and with the
+RTL, floorplan, outlines, clocks, modes, port names and port budgets of
+release 1.2 and every other target of it, the power goals included.
+Its slice is that of commit a81e8c0, which `make signoff` rebuilt from
+a clean checkout (run 66). Its top differs from a81e8c0 in one step:
+the route stage gives setup slack beyond its margin back for power, as
+the slice's does, because the ECO revision of the a81e8c0 top drew
+195.10 mW against the block's goal of 195.0 mW (run 68). The top of
+a27c9a2 was routed again on the build of run 66, and a clean build of
+the layouts from commit 44d251d in an empty build folder gave the same
 layouts, netlists and parasitics at both levels and in both revisions
-(run 68). Every whole run ends
-OPEN, on the mutant share and, at the tops, on the levels check that
-waits for the slice, and every release run fails on the mutant share
-and, at the tops, on levels (runs 67 and 68). What changed in release 1.3 against release 1.2 is the synthesis and
-layout:
+(run 68). Every whole run ended OPEN, on the mutant share and, at the
+tops, on the levels check, and every release run failed on the mutant
+share and, at the tops, on levels (runs 67 and 68). What changed in
+release 1.3 against release 1.2 is the synthesis and layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
   and 30 ps of useful skew for its late completion inputs, and its
@@ -108,7 +107,8 @@ Every port budget is a share of the period, while uncertainty, hold,
 insertion delay and skew limits are absolute, and the power is
 measured at 909 ps. By that arithmetic a layout that meets the timing
 targets at 909 ps also meets those of the 1.05 GHz grade, but releases
-1.3 and 1.3.1 were not timed at 952 ps, and its power at 952 ps was not measured.
+1.3 and 1.3.1 were not timed at 952 ps, and their power at 952 ps was
+not measured.
 Release 1.2 stays the design closed and judged at 952 ps, built from
 its own commit.
 
