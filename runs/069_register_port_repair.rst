@@ -151,11 +151,10 @@ The ECO's goal is now 390 changed instances, 2% of the new base.
 
 ``make signoff SIGNOFF_RECORD=--record`` was started from a clean
 checkout of commit 31edef1 with an empty build folder, at four threads.
-It rebuilt both levels and both ECOs (the slice's layout, netlist and
-DEF equal release 1.3's, and the top's equal those of the working
-build of section 3, by checksums of the files without their comment
-lines), made the routed proofs and the project's own checks, and ended
-the slice's whole runs:
+It rebuilt both levels and both ECOs (the top's DEF and netlist, and
+the slice's DEF, equal those of the working build of section 3, by
+checksums of the files without their comment lines), made the routed
+proofs and the project's own checks, and ended the slice's whole runs:
 
 .. code-block:: text
 
