@@ -236,7 +236,8 @@ No single clean ``make signoff`` of commit 3b9e104 was run: the slices'
 whole runs and every layout come from the clean build of commit
 31edef1, and the top's final stage onward was redone on a copy of it.
 The release runs of release 1.3.1 were started on these builds after
-the whole runs, and their verdicts are not part of this record.
+the whole runs and stopped unfinished (the slices' had passed every
+check up to gate simulation), so none was made.
 The record-gate and commit figures of the ECO at 50% come from a
 timing script of this run (the routed netlist and parasitics of each
 revision, the base's and the ECO's constraints, SS alone), which is not

@@ -56,7 +56,7 @@ The longer wires round the inner corner take the top's own cells from
   and no flop, and the record-gate enables keep +78.4 to +98.7 ps at
   the late change's 50%.
 
-The release runs of release 1.3.1 were not made in full (run 69).
+The release runs of release 1.3.1 were started and stopped unfinished, so none was made (run 69).
 
 The testbench is no longer locked. This release adds only the register
 port's cases, so the mutant share stays at 73.3% of 30 at both levels,
