@@ -297,6 +297,8 @@ folder `build/` may be a link to a cache folder.
   sign-off allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
+- No release run (`make release`) of release 1.3.1 was made: the four
+  were started after the whole runs and stopped unfinished (run 69).
 - The slice's synthesized netlist fills 63.9% of its outline, against
   the specification's 62% at RTL freeze (pending row
   `slice_utilization`). The outline was fixed at RTL freeze (62.3% at
