@@ -51,7 +51,7 @@ R5   medium   Groups accepted after a split decision     ``alloc_ready`` is a fl
               reach the slices after the flush mask and  D+1. A group accepted in D is discarded.     offered every cycle around a split
               one becomes the head.                      The hold-off counts from D.
 R6   medium   A core reset during a register read makes  ``reg_ack`` stays low while the reg_clk      bench runs ``reset_core``, ``reset_reg``
-              a one-cycle acknowledge that the reg_clk   domain is in reset, and from 3 reg_clk       and ``reset_both``
+              a one-cycle acknowledge that the reg_clk   domain is in reset, and from 4 reg_clk       and ``reset_both``
               side catches by chance, and the top leaves cycles after ``rst_n`` falls until the core
               reset before the slices.                   domain is released. A pending request is
                                                          served after the core reset, the read data

@@ -657,7 +657,7 @@ request pending across it is performed after it ends. The reg_clk reset
 alone returns the register port's reg_clk side to idle, with
 ``reg_ack`` low; the core side then sees the request low and lowers its
 acknowledge. ``reg_ack`` stays low while the reg_clk domain is in
-reset, and from 3 reg_clk cycles after ``rst_n`` falls until the core
+reset, and from 4 reg_clk cycles after ``rst_n`` falls until the core
 domain is released.
 
 The minimum lengths are given below. Each covers its synchronizer, its
