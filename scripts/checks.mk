@@ -332,3 +332,35 @@ check-eco-budgets: $(ECO_BUDGET_SDC)
 check-eco-budgets-bad: build/handoff/base/rob/rob_func.sdc
 	$(call expect_failure,port_budget,check-eco-budgets CHECK_LABEL=base ECO_BUDGET_SDC=$<,FAIL port_budget input cmp_)
 
+
+# ============================================================================
+# Late-change paths by name
+# ============================================================================
+
+# A report beside the checks, not a check: the flat timing check judges
+# the ECO revision at 50%. It gives the record-gate enables, the worst
+# completion input and the worst commit output at 50% by name, on the
+# routed base and on the ECO revision.
+ECO_TIMING_DIR := build/checks/eco_timing
+
+eco_timing_db_base    := build/rob/layout/final
+eco_timing_db_eco     := $(ECO_TOP)/final
+eco_timing_slice_base := build/rob_slice/layout
+eco_timing_slice_eco  := $(ECO_SLICE)
+
+.PHONY: eco-timing eco-timing-base eco-timing-eco
+
+eco-timing: eco-timing-base eco-timing-eco
+
+eco-timing-base eco-timing-eco: eco-timing-%:
+	@mkdir -p $(ECO_TIMING_DIR)
+	@status=0; ECO_TIMING_REVISION=$* ECO_TIMING_REPORTS=$(ECO_TIMING_DIR)/$* \
+	  ECO_TIMING_DB=$(eco_timing_db_$*).odb ECO_TIMING_SPEF=$(eco_timing_db_$*).spef \
+	  ECO_TIMING_SLICE_DIR=$(eco_timing_slice_$*) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT) -exit -threads $(THREADS) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$*.log 2>&1 || status=$$?; \
+	  if grep -q '^Revision' $(ECO_TIMING_DIR)/$*.log; then \
+	    grep -E '^(Revision|record|completion|commit|ERROR)' $(ECO_TIMING_DIR)/$*.log || status=1; \
+	  else \
+	    tail -5 $(ECO_TIMING_DIR)/$*.log; status=1; \
+	  fi; \
+	  exit $$status
