@@ -1,5 +1,5 @@
 # Excerpt of the changed-instance report of the ECO of rob, copied by make excerpts
-# from build/eco/rob/changes.rpt on commit 3b9e104.
+# from build/eco/rob/changes.rpt on commit bc0088a.
 Changed instances of rob, ECO revision against the routed base
 
 instances of the base (no fill)    19524

@@ -1,5 +1,5 @@
 # Excerpt of the changed-instance report of the ECO of rob_slice, copied by make excerpts
-# from build/eco/rob_slice/changes.rpt on commit 31edef1.
+# from build/eco/rob_slice/changes.rpt on commit bc0088a.
 Changed instances of rob_slice, ECO revision against the routed base
 
 instances of the base (no fill)    25096
