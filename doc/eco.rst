@@ -78,9 +78,9 @@ pin in place of the hold delay cell (run 62). On the base of release
 1.3.1, whose route stage also gives slack beyond its margin back for
 power, the three record-gate enables then keep +98.7, +93.3 and +78.4 ps
 at 50% (``g_record[0]`` to ``[2]``), the worst completion register
-+162.3 ps and the worst commit output +74.6 ps after the ECO, at SS with
-one corner loaded, and the ECO resizes no cell (run 69). The tables of
-this section give the base of run 48 at 952 ps.
++152.6 ps and the worst commit output +74.6 ps after the ECO, at SS with
+one corner loaded (``make eco-timing``), and the ECO resizes no cell
+(run 70). The tables of this section give the base of run 48 at 952 ps.
 
 3.1 Commit outputs
 ------------------
