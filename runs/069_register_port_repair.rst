@@ -207,7 +207,7 @@ and the ECO's port budgets at 50%, and each bad input fails. The proofs
 of the routed netlists of both levels and both revisions end
 EQUIVALENT. The record-gate enables of the ECO keep +98.7, +93.3 and
 +78.4 ps at 50%, the worst commit output +74.6 ps and the worst
-completion register +162.3 ps.
+completion register +152.6 ps.
 
 CI passed on commit 3b9e104 in a fresh clone with an empty home folder,
 in 62 minutes at two jobs beside the two whole runs of the top, after
