@@ -60,6 +60,8 @@ id run                          stage        WNS    TNS      hold   overflow DRC
 69 top, spare tracks at corner  final        29.4   0        9.9    0        0   2,027
 69 make signoff 1.3.1, slice    sign-off     20.4   0        9.0    -        0   3,306
 69 whole runs 1.3.1, top        sign-off     34.3   0        9.7    -        0   1,909
+70 make signoff 1.3.1, slice    sign-off     20.4   0        9.0    -        0   3,306
+70 make signoff 1.3.1, top      sign-off     34.3   0        9.7    -        0   1,909
 == ============================ ============ ====== ======== ====== ======== === =====
 
 The synthesis slack is the timer's report on the unrepaired netlist with
@@ -105,6 +107,10 @@ figures of the slice from the clean build of commit 31edef1 and of the
 top after the final stage's slew repair (commit 3b9e104);
 runs/signoff.csv now holds the figures of run 69 for all four
 configurations.
+Rows 70 give sign-off's figures from the clean build of commit bc0088a
+(the design of commit 3b9e104), whose recorded figures equal run 69's,
+so runs/signoff.csv is unchanged; runs/release holds the verdict lines
+of its release runs.
 Run 44 changed only the testbench and measured the mutant figures of
 both levels again with the mutant check alone. It has no row, because it
 built no layout.
