@@ -18,31 +18,31 @@ a top (`rob`) laid out as an L around the load-store unit's tag arrays.
 ## Status
 
 **Release 1.3.1 is not signed off.** Release 1.3.1 is release 1.3 with
-the register port repaired and its top laid out again, at commit
-3b9e104. After a core reset had dropped `reg_ack`, the port raised it
-again for the access already acknowledged, and a request raised just
+the register port repaired and its top laid out again, the design of
+commit 3b9e104. After a core reset had dropped `reg_ack`, the port raised
+it again for the access already acknowledged, and a request raised just
 after the release could take that acknowledge with the old data
 (interface document, sections 6.1 and 6.3). `reg_ack` now keeps its own
 state and never rises again for an access whose acknowledge a reset
 dropped (commit f4d0339). The testbench's register-port monitor and its
 held-acknowledge cases fail on the old port and pass on the new one
-(run 69).
+(run 69). The slice is unchanged. The top's global route keeps 30% of
+the tracks spare where the vertical channel meets channel 3-4 at the
+notch's inner corner, and its final stage repairs slew and load on the
+extracted routes (run 69).
 
-The slice is unchanged. The top's new placement left 15 shorts where
-the vertical channel meets channel 3-4 at the notch's inner corner, so
-its global route now keeps 30% of the tracks spare there (commit
-152f58f), and the detours made three broadcasts miss sign-off's slew
-limit, so its final stage repairs slew and load on the extracted routes
-(commit e6d62ba). `make signoff SIGNOFF_RECORD=--record` built both
-levels and both revisions from a clean checkout of commit 31edef1 with
-an empty build folder and made the slices' whole runs there. The top's
-final stage and ECO were then redone on a copy of that build at commit
-3b9e104, where the tops' whole runs, the routed proofs and the
-project's own checks were made (run 69). Every whole run ends OPEN, on
-the mutant share and, at the tops, on the levels check that waits for
-the slice.
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit
+bc0088a, whose design, scripts, tests and sign-off configurations equal
+those of commit 3b9e104, with an empty build folder, rebuilt both
+levels and both revisions to GDS with the same files as run 69, and
+each release run (`make release-NAME`) followed on that build as soon
+as its configuration's whole run had ended (run 70). Every whole run ends
+OPEN and every release run FAILS, on the mutant share and, at the tops,
+on the levels check that waits for the slice. The routed proofs and the
+project's own checks pass on both revisions. The figures of release
+1.3.1 below come from run 70, whose recorded figures equal run 69's.
 
-The top's figures against release 1.3 (runs 68 and 69) are given below.
+The top's figures against release 1.3 (runs 68 and 70) are given below.
 The longer wires round the inner corner take the top's own cells from
 11.29 to 12.60 mW, and the block stays under its 195.0 mW goal.
 
@@ -54,29 +54,32 @@ The longer wires round the inner corner take the top's own cells from
 - The top's SLVT share is 17.8% (11.9%), all cells 9.3% (8.9%).
 - The ECO changes no instance of 19,524 (budget 390), no clock tree cell
   and no flop, and the record-gate enables keep +78.4 to +98.7 ps at
-  the late change's 50%.
+  the late change's 50% (`make eco-timing`).
 
-The release runs of release 1.3.1 were started and stopped unfinished, so none was made (run 69).
+The mutant share stays at 73.3% of 30 at both levels, with the
+survivors of release 1.3: release 1.3.1 adds only the register port's
+cases to the testbench.
 
-The testbench is no longer locked. This release adds only the register
-port's cases, so the mutant share stays at 73.3% of 30 at both levels,
-with the survivors of release 1.3.
+The releases are given below, each named by the commit of its design,
+since tags do not travel with the repository. No release is signed
+off: the mutant share has kept every whole run of each from SIGNOFF
+PASS.
 
-Release 1.3 is the design of commit a27c9a2 at the core's 1.10 GHz
-grade (909 ps), with the register port's defect above, and with the
-RTL, floorplan, outlines, clocks, modes, port names and port budgets of
-release 1.2 and every other target of it, the power goals included.
-Its slice is that of commit a81e8c0, which `make signoff` rebuilt from
-a clean checkout (run 66). Its top differs from a81e8c0 in one step:
-the route stage gives setup slack beyond its margin back for power, as
-the slice's does, because the ECO revision of the a81e8c0 top drew
-195.10 mW against the block's goal of 195.0 mW (run 68). The top of
-a27c9a2 was routed again on the build of run 66, and a clean build of
-the layouts from commit 44d251d in an empty build folder gave the same
-layouts, netlists and parasitics at both levels and in both revisions
-(run 68). Every whole run ended OPEN, on the mutant share and, at the
-tops, on the levels check, and every release run failed on the mutant
-share and, at the tops, on levels (runs 67 and 68). What changed in
+| release | core clock | design | clean build and sign-off | runs |
+|---|---|---|---|---|
+| 1.3.1 | 909 ps | 3b9e104 | bc0088a | 69, 70 |
+| 1.3 | 909 ps | a27c9a2 | slice a81e8c0, top layouts 44d251d | 62 to 68 |
+| 1.2 | 952 ps | 1233317 | 46fa440 | 59, 60 |
+| 1.1 | 952 ps | c654376 | ac5d342 | 55, 56 |
+| 1.0 | 952 ps | 240d4d2 | c3a9c3f | 50, 51 |
+
+Releases 1.0 to 1.2 now fail the lock check, whose limits give the core
+clock 909 ps, and release 1.0 also on the power goals that the lock has
+gained since. Release 1.3 keeps the RTL, floorplan, outlines, clocks,
+modes, port names, port budgets and power goals of release 1.2. Its
+top's route stage gives setup slack beyond its margin back for power,
+because the ECO revision of the a81e8c0 top drew 195.10 mW against the
+block's goal of 195.0 mW (run 68). What changed in
 release 1.3 against release 1.2 is the synthesis and layout:
 
 - The slice closes at 909 ps with the layout's repair at high effort
@@ -112,18 +115,6 @@ not measured.
 Release 1.2 stays the design closed and judged at 952 ps, built from
 its own commit.
 
-Release 1.2 is the design of commit 1233317 (runs 59 and 60), and its
-records are at commit 46fa440, from whose clean checkout `make
-signoff` ends OPEN at all four configurations (28, 28, 29 and 29
-checks passed, open on mutants and, at the tops, on levels), with the
-record check passing at all four. Release 1.1 is the design of commit
-c654376 (runs 55 and 56) and rebuilds from commit ac5d342, and release
-1.0 is the design of commit 240d4d2 (runs 50 and 51) and rebuilds from
-commit c3a9c3f. All three now fail the lock check, whose limits give
-the core clock 909 ps, and release 1.0 also on the power goals that
-the lock has gained since. Releases are named by commit, since tags do
-not travel with the repository.
-
 The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
 
 - Run 62: synthesis and layout of both levels at 909 ps, the slice's
@@ -144,6 +135,9 @@ The runs behind the figures are listed in [runs/runs.rst](runs/runs.rst):
   top's route and final stages, `make signoff SIGNOFF_RECORD=--record`
   from a clean checkout of commit 31edef1, and the tops' whole runs
   after the final stage's repair (commit 3b9e104).
+- Run 70: `make signoff SIGNOFF_RECORD=--record` and the release runs
+  from a clean checkout of commit bc0088a (the design of commit
+  3b9e104), and sign-off's pending rows tried again.
 
 Verdict lines are in [runs/signoff](runs/signoff) (whole runs) and
 [runs/release](runs/release) (release runs), recorded figures in
@@ -156,12 +150,12 @@ on it (macro timing, power, IR drop) is an estimate.
 The targets of releases 1.2, 1.3 and 1.3.1 are given below side by
 side, release 1.2 at 952 ps from run 59 (commit 1233317), release 1.3
 at 909 ps from run 66 for the slice (commit a81e8c0) and run 68 for the
-top (commit a27c9a2), and release 1.3.1 from run 69 (commits 31edef1
-and 3b9e104). Flat figures come from the project's own checks
+top (commit a27c9a2), and release 1.3.1 from run 70 (commit bc0088a,
+the design of commit 3b9e104). Flat figures come from the project's own checks
 on the routed netlists of both levels. The slice's two revisions have
 the same layout and the same figures.
 
-| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (runs 66 and 68) | release 1.3.1, 909 ps (run 69) |
+| target | limit | level | release 1.2, 952 ps (run 59) | release 1.3, 909 ps (runs 66 and 68) | release 1.3.1, 909 ps (run 70) |
 |---|---|---|---|---|---|
 | power at the workload | slice <= 22.8 mW, block <= 195.0 mW | slice | 22.00 mW | **22.61 mW** | **22.61 mW** |
 | | | top, base / ECO | 187.29 / 187.51 mW | **192.20 / 192.43 mW** | **193.51 / 193.73 mW** |
@@ -208,10 +202,10 @@ The verdicts of the whole runs and release runs of releases 1.3.1 and
 
 | configuration | whole run, 1.3.1 | release run, 1.3.1 | whole run, 1.3 | release run, 1.3 |
 |---|---|---|---|---|
-| `rob_slice` | OPEN: 27 passed, mutants open (run 69) | not made | OPEN: 27 passed, mutants open (run 66) | FAIL: 28 passed, mutants failed (run 67) |
-| `rob_slice_eco` | OPEN: 28 passed, mutants open (run 69) | not made | OPEN: 28 passed, mutants open (run 66) | FAIL: 29 passed, mutants failed (run 68) |
-| `rob` | OPEN: 27 passed, mutants and levels open (run 69) | not made | OPEN: 27 passed, mutants and levels open (run 68) | FAIL: 28 passed, mutants and levels failed, record passed (run 68) |
-| `rob_eco` | OPEN: 28 passed, mutants and levels open (run 69) | not made | OPEN: 28 passed, mutants and levels open (run 68) | FAIL: 29 passed, mutants and levels failed, record passed (run 68) |
+| `rob_slice` | OPEN: 27 passed, mutants open (run 70) | FAIL: 28 passed, mutants failed, record passed (run 70) | OPEN: 27 passed, mutants open (run 66) | FAIL: 28 passed, mutants failed (run 67) |
+| `rob_slice_eco` | OPEN: 28 passed, mutants open (run 70) | FAIL: 29 passed, mutants failed, record passed (run 70) | OPEN: 28 passed, mutants open (run 66) | FAIL: 29 passed, mutants failed (run 68) |
+| `rob` | OPEN: 27 passed, mutants and levels open (run 70) | FAIL: 28 passed, mutants and levels failed, record passed (run 70) | OPEN: 27 passed, mutants and levels open (run 68) | FAIL: 28 passed, mutants and levels failed, record passed (run 68) |
+| `rob_eco` | OPEN: 28 passed, mutants and levels open (run 70) | FAIL: 29 passed, mutants and levels failed, record passed (run 70) | OPEN: 28 passed, mutants and levels open (run 68) | FAIL: 29 passed, mutants and levels failed, record passed (run 68) |
 
 A release run may leave nothing open, so every release run fails on
 the whole draw's mutant share, and the tops also on levels. The whole
@@ -222,7 +216,7 @@ alone (195.10 mW against 195.0 mW).
 The mutants that survive and what each rests on are given below (whole
 runs of run 59 at both levels, of run 66 at the slice and of run 68 at
 the top, whose draws and survivors are the same, with the formal checks
-of run 63 at 8 groups). Run 69 caught 22 of 30 at both levels again,
+of run 63 at 8 groups). Runs 69 and 70 caught 22 of 30 at both levels again,
 with survivors of the same kinds. A bound of N cycles covers the first
 N cycles from reset.
 
@@ -259,6 +253,7 @@ folder `build/` may be a link to a cache folder.
 | `make signoff` | rebuilds both levels of both revisions to GDS, runs the whole sign-off of each (slices before their tops) beside the routed proofs and the project's own checks on both revisions, then the pictures, the report excerpts and the power profiles of both base levels (runs/power) |
 | `make release` | after `make signoff`, `signoff run --release` on the four configurations (slices first) and their verdict lines in runs/release |
 | `make eco` | the interface ECO of both levels from the routed base, with its changed-instance reports |
+| `make eco-timing` | the top's late-change paths at the 50% budgets by name (record-gate enables, worst completion input and register, worst commit output) on the routed base and the ECO revision, in `build/checks/eco_timing` |
 | `make synth` | synthesis of the slice and the top |
 | `make place` | floorplan and placement of both levels |
 | `make bench` | the twelve testbench runs in the simulator |
@@ -297,8 +292,6 @@ folder `build/` may be a link to a cache folder.
   sign-off allows.
 - The tops' levels check, at both revisions, waits for the slice to
   pass a whole run.
-- No release run (`make release`) of release 1.3.1 was made: the four
-  were started after the whole runs and stopped unfinished (run 69).
 - The slice's synthesized netlist fills 63.9% of its outline, against
   the specification's 62% at RTL freeze (pending row
   `slice_utilization`). The outline was fixed at RTL freeze (62.3% at
@@ -306,25 +299,17 @@ folder `build/` may be a link to a cache folder.
   a slice against the goal of 22.8 mW, and every synthesis with a
   power price tried gives 63.1% or more (run 68). The floorplan check
   reports the item as a listed miss.
-- Release 1.3.1's whole `make signoff` from a clean checkout of
-  commit 31edef1 built every layout and made the slices' whole runs,
-  but its top failed sign-off's slew limit on three pins (CI on that
-  commit showed it), so the top's final stage and ECO were redone at
-  commit 3b9e104 on a copy of that build, where the tops' whole runs
-  were made (run 69). No single clean `make signoff` of commit 3b9e104
-  was run.
 - Sign-off limit (pending row `eco_port_entries`): sign-off binds the
   locked 40% port entries of the completion and commit ports ahead of
   the ECO configuration's 50% entries, so its `sdc` check passes on the
   base's constraints (runs 47, 50 and 55, and again at 909 ps on the
   base of run 62, where the check passes with the ECO's budgets left at
-  40%, and again in runs 68 and 69). The project's check `port_budget`
+  40%, and again in runs 68, 69 and 70). The project's check `port_budget`
   holds the ECO revision's constraints to 50% in its place.
 - Sign-off limit (pending row `eco_frozen_start`): sign-off's layout
   tool cannot read the project's routed databases (schema revision
   0.139 against 0.129, tried again on the base of run 62 and in runs
-  68 and 69), so the ECO's
-  frozen tables start from the base's DEF (top) or routed netlist
+  68, 69 and 70), so the ECO's frozen tables start from the base's DEF (top) or routed netlist
   (slice, whose DEF equals the base's). The slice's unchanged placement
   and wires are shown by the ECO's changed-instance report.
 - The block draws 193.51 mW at the base and 193.73 mW at the ECO
@@ -357,13 +342,10 @@ folder `build/` may be a link to a cache folder.
   document, section 5).
 - The feed points of the core's grid stand 25.6 um apart (run 46).
   Integration notes section 6 gives what the parent grid must provide.
-- CI (`make ci`) took 56 minutes at four threads with its new order and
-  64 before it (run 64, commit 504e854), and 39 minutes at three jobs
-  in a fresh clone with an empty home folder on commit 974f442 and 37
-  minutes at two jobs on commit 44d251d, each beside two sign-off runs
-  (run 68), and 62 minutes at two jobs on commit 3b9e104 beside the two
-  whole runs of the top (run 69), against the aim of 30 minutes; the
-  top's mutant check alone takes 53 minutes at two jobs.
+- CI (`make ci`) aims at 30 minutes. The CI of the landing of commit
+  1a7c677 passed in 32 minutes. On this machine it took 62 minutes at
+  two jobs on commit 3b9e104 beside the two whole runs of the top (run
+  69), and the top's mutant check alone takes 53 minutes at two jobs.
 - Weaknesses: the drain queue's flush kill, its retire rule and the
   pointers' last-group term are redundant at the ports; the testbench
   changes inputs after the rising edge only; the bench's twelve runs
