@@ -37,7 +37,7 @@ those of commit 3b9e104, with an empty build folder, rebuilt both
 levels and both revisions to GDS with the same files as run 69, and
 each release run (`make release-NAME`) followed on that build as soon
 as its configuration's whole run had ended (run 70). Every whole run ends
-OPEN and every release run FAILS, on the mutant share and, at the tops,
+OPEN and every release run fails, on the mutant share and, at the tops,
 on the levels check that waits for the slice. The routed proofs and the
 project's own checks pass on both revisions. The figures of release
 1.3.1 below come from run 70, whose recorded figures equal run 69's.
