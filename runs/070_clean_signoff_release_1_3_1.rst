@@ -131,7 +131,14 @@ run 69, whose layouts equal this run's:
      ERROR frozen       0 of 1 items passed, 12 s
              error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
 
-6 Not done
+6 CI
+====
+
+``.ci/run`` passed on commit 7640b9e in a fresh clone with an empty
+home folder and build folder, at three jobs with no other run on the
+machine, in 2,292 s (38 minutes), against the aim of 30 minutes.
+
+7 Not done
 ==========
 
 No testbench change was made, so the mutant survivors stand as in run

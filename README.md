@@ -343,9 +343,10 @@ folder `build/` may be a link to a cache folder.
 - The feed points of the core's grid stand 25.6 um apart (run 46).
   Integration notes section 6 gives what the parent grid must provide.
 - CI (`make ci`) aims at 30 minutes. The CI of the landing of commit
-  1a7c677 passed in 32 minutes. On this machine it took 62 minutes at
-  two jobs on commit 3b9e104 beside the two whole runs of the top (run
-  69), and the top's mutant check alone takes 53 minutes at two jobs.
+  1a7c677 passed in 32 minutes. On this machine it passed in 38 minutes
+  at three jobs on commit 7640b9e, in a fresh clone with an empty home
+  folder and no other run (run 70), and the top's mutant check alone
+  takes 53 minutes at two jobs.
 - Weaknesses: the drain queue's flush kill, its retire rule and the
   pointers' last-group term are redundant at the ports; the testbench
   changes inputs after the rising edge only; the bench's twelve runs
